@@ -1,0 +1,346 @@
+Dedispersion slice: design plan
+===============================
+
+The slice is one of sixteen on the pulsar back-end chip, one per 256 MHz band and polarization. It takes a
+complex 256 MS/s stream from the digitizer interface on its west edge, splits it into eight critically
+sampled subbands with a polyphase filter and an 8-point DFT, and removes the dispersion inside each subband by
+fast convolution: a 256-point forward transform, a chirp multiply with a fractional-delay phase ramp, and a
+256-point inverse transform, framed by overlap-save with 192 new samples per frame. The dedispersed subband
+samples leave on the east edge to the folding block. The block is flat, in ASAP7, with one functional core
+clock of 1.024 GHz. What is seen at the ports and registers, and the exact arithmetic, is in the interface
+specification (doc/interface.rst); this page explains how the slice is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Unit
+     - Instance
+     - Clock (gate)
+     - Function
+   * - input capture
+     - ``u_capture``
+     - clk_smp
+     - west input registers
+   * - sample FIFO
+     - ``u_fifo``
+     - clk_smp, clk_core
+     - fakeregfile_32x46, Gray pointers through two-flop synchronizers, gap mark after a lost sample
+   * - polyphase filter
+     - ``u_pfb``
+     - polyphase
+     - stream search and alignment, 8 branches of TAPS taps, history in one fakeregfile_64x64
+   * - 8-point DFT
+     - ``u_dft``
+     - polyphase
+     - pipelined, 1/√2 by shifts and adds
+   * - subband buffer
+     - ``u_subband``
+     - subband
+     - four fakeram_256x128, write queue, lane select at the macro pins
+   * - transform engine
+     - ``u_engine``
+     - transform
+     - radix-4 butterfly with three twiddle multipliers, four fakeregfile_64x64 working banks
+   * - spectral unit
+     - ``u_spectral``
+     - transform
+     - chirp phase RAMs (two fakeram_256x64), ramp accumulator, two sine/cosine generators, two rotators
+   * - output
+     - ``u_output``
+     - output
+     - reads the finished frame from the banks in time order, east registers
+   * - ring node
+     - ``u_ring``
+     - clk_ring
+     - 12-cycle byte pipeline, message decode, replies
+   * - register map
+     - ``u_regmap``
+     - clk_ring
+     - CONTROL, DELAY, STEP, STATUS view, resend after reset
+   * - ring crossing
+     - ``u_crossing``
+     - clk_ring, clk_core
+     - toggle handshake with a holding register, requests ahead of the resend
+   * - core copies
+     - ``u_copies``
+     - clk_core
+     - the core's copy of the map, map_valid
+   * - scheduler
+     - ``u_scheduler``
+     - clk_core
+     - data-path restart, frame starts, gate enables
+
+TAPS is 8. The history macro gives one word of two samples per cycle, so 7 taps of a branch (28 reads per
+32-cycle vector) come from it, and the newest TAPS - 7 taps are held in registers. The filter is then busy
+28 of every 32 cycles at the nominal rate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - Role
+     - Macro
+     - Count
+     - Organization
+   * - sample FIFO
+     - fakeregfile_32x46
+     - 1
+     - bits 24:0 = {sync, I, Q}, bit 25 gap mark, bits 45:26 masked
+   * - tap history
+     - fakeregfile_64x64
+     - 1
+     - 16 vectors of four words, two samples a word
+   * - subband buffer
+     - fakeram_256x128
+     - 4
+     - a word holds the 28-bit samples of subbands 4g to 4g+3 at one time index t (lane s mod 4 in bits
+       28·lane+27:28·lane, I above Q); macro (t >> 6) mod 4, address 128g + 64·((t >> 8) mod 2) + (t mod 64)
+   * - working banks
+     - fakeregfile_64x64
+     - 4
+     - bank (a3 + a2 + a1 + a0) mod 4, word a >> 2; bits 31:0 the working point, bits 63:32 the finished
+       output sample
+   * - chirp phases
+     - fakeram_256x64
+     - 2
+     - macro s >> 2, word 64·(s mod 4) + (k mod 64), lane k >> 6 in bits 16·lane+15:16·lane
+
+Each subband keeps 512 samples in its circular buffer. A frame reads back at most 32 + 63 samples before its
+start and 223 after it, and about three more vectors arrive while the frame is read, so at most 323 of the 512
+are in use. The four points that the first forward pass reads together are 64 samples apart, so they lie in
+four different macros. Filter writes go to one macro and wait in an eight-word queue while the first pass reads
+all four (64 cycles, at most three vectors).
+
+The four points of any radix-4 group differ in one base-4 digit, and so do four consecutive addresses, so the
+digit-sum mapping puts each in its own bank. The last inverse pass writes its results into the upper half of
+each bank word by the write mask, and the output unit reads them back four consecutive samples per cycle while
+the next frame's first pass reads the subband buffer and leaves the banks' read ports free.
+
+Engine schedule
+---------------
+
+The engine runs one frame in 640 cycles with no pipeline fill, and the passes issue back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Reads
+     - Writes
+   * - forward pass 1 (digit 3)
+     - 64
+     - subband buffer, 4 points
+     - banks, lower half
+   * - forward passes 2 to 4 (digits 2, 1, 0)
+     - 192
+     - banks
+     - banks
+   * - spectral multiply
+     - 128
+     - banks, 2 bins; phase RAM, one word per 2 cycles
+     - banks
+   * - inverse passes 1 to 3 (digits 0, 1, 2)
+     - 192
+     - banks
+     - banks
+   * - inverse pass 4 (digit 3)
+     - 64
+     - banks
+     - banks, upper half
+
+Every pass type has the same issue-to-write latency L = 14 cycles, with shorter paths padded by registers.
+A butterfly pass issues its 64 groups in increasing order of the group index g formed by the three digits
+other than its own, most significant first (for digit 3, g = 16·a2 + 4·a1 + a0). The spectral pass takes
+k0 = 0..63 in order, bins k0 and k0 + 64 in one cycle and k0 + 128 and k0 + 192 in the next. These bins sit at
+the four consecutive addresses 4·rev3(k0) + j, where rev3 reverses the three base-4 digits of k0.
+
+With these orders every read comes after the write it needs by a margin that bounds L. The tightest are the
+first transition of each transform (pass 2 group 0 needs pass 1 group 48, so L ≤ 15), the spectral reads of
+k0 = 3 (group 48 of forward pass 4, so L ≤ 21) and inverse pass 1 group 15 (k0 = 60, so L ≤ 21). Passes with
+one latency never write in one cycle, and each writes at most one point per bank per cycle, so no bank ever
+takes two writes. The finished samples are read out from cycle 64 + L of the next frame's time, 48 beats,
+which ends before the next frame's second pass reads the banks at cycle 128. The proof script
+(model/schedule_proof.py) checks all of this over two frames back to back, and the testbench asserts one write
+per bank per cycle in every run.
+
+Frame scheduling
+~~~~~~~~~~~~~~~~
+
+A frame set is 192 subband samples, 6,144 core cycles. The engine takes frame (f, 0) when vector 192f + 224 is
+in the subband RAMs, which gives one vector of slack over the newest sample that the frame reads. Frame (f, s)
+for s = 1 to 7 follows as soon as frame (f, s - 1) has issued, provided vector 192f + 20s + 223 is in the RAMs.
+At the nominal rate that vector arrives 32 cycles before it is needed, so the eight frames run back to back
+(5,120 cycles) and the engine then idles for 1,024 cycles, 16.7%. With clk_smp 1% fast the frame set shrinks to
+6,083 cycles and the engine still keeps up.
+
+The largest latency is that of output offset 0: 224 vectors of 32 cycles wait for the frame to fill (7,168),
+then the engine (640), the write latency and readout (about 80) and the filter, DFT and FIFO (about 100), which
+is about 8,000 cycles against the limit of 12,000.
+
+Clocks and gates
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk_core
+     - south edge, middle
+     - 0.9765625 ns
+     - everything but capture and ring
+   * - clk_smp
+     - west edge, forwarded with the data
+     - 3.90625 ns
+     - input capture, FIFO write side
+   * - clk_ring
+     - north edge
+     - 10 ns
+     - ring node, register map, crossing ring side
+   * - clk_scan
+     - north edge
+     - 10 ns
+     - every flop in scan shift
+
+Each functional clock passes a clock mux wrapper (``clock_mux``) at its entry, which selects clk_scan when
+scan_mode is high. Each clk_core region has one gate (``clock_gate``: an ICG with its test enable on scan_en
+and an enable flop beside it on the ungated clock). The scheduler drives every enable one cycle ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Gate
+     - Enabled while
+   * - polyphase
+     - the data path is in reset or restart, or the stream is enabled (CONTROL.enable and map_valid)
+   * - subband
+     - the same as polyphase
+   * - transform
+     - reset or restart, from the cycle before a frame start to 768 cycles after the last frame start, or
+       while a chirp request is pending at the core
+   * - output
+     - reset or restart, or from 632 to 768 cycles after a frame start
+
+Ungated are the scheduler, the reset synchronizers, the FIFO read side and the core copies, well under 10% of
+the clk_core flops. The transform clock is off for about 15% of the cycles in the sustained workload, less the
+few cycles that each chirp access takes.
+
+Resets and restart
+~~~~~~~~~~~~~~~~~~
+
+Each reset pin goes through a two-flop synchronizer in its domain, and all flops reset synchronously from
+its output because the ASAP7 scan flops have no asynchronous reset. Each crossing sees the other side's reset
+through a synchronizer, and its logic on each side is held in reset while either side is. The 80 ns minimum is
+eight clk_ring cycles, enough for the slowest synchronizer to see the pulse, for the two-stage reset
+synchronizers of every domain, and for the core's enable flops and two gated edges.
+
+The scheduler holds the core data path in reset (dp_reset) for at least 8 cycles after the core reset, while
+the sample side is in reset, while CONTROL.enable or map_valid is low, and after a restart request from the
+filter's input stage (gap mark or misaligned sync). All four gates are on while dp_reset is high.
+
+Unit boundaries
+---------------
+
+Signals between units inside the core, all on clk_core and active high. Gated and ungated flops of clk_core
+share edges, so these are ordinary synchronous paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``smp_rst`` (clk_smp), ``core_rst``, ``ring_rst``
+     - reset syncs
+     - synchronized resets of each domain
+   * - ``fifo_word[25:0]``, ``fifo_valid``, ``fifo_pop``
+     - u_fifo, u_pfb
+     - head word {gap, sync, I, Q} and its valid, pop in the same cycle
+   * - ``smp_in_reset``
+     - u_fifo, u_scheduler
+     - the sample side is in reset, synchronized to clk_core
+   * - ``overflow`` (clk_smp)
+     - u_fifo, u_regmap
+     - sticky, synchronized by the register map
+   * - ``stream_enable``
+     - u_scheduler, u_pfb
+     - search for and process the stream
+   * - ``dp_reset``
+     - u_scheduler, data path
+     - data-path reset
+   * - ``restart_request``, ``sync_error_pulse``, ``locked``
+     - u_pfb, u_scheduler
+     - restart on a gap mark or misaligned sync, its status pulse, and lock
+   * - ``vector_written``
+     - u_subband, u_scheduler
+     - pulse: one more vector is in the subband RAMs
+   * - ``frame_start``, ``frame_subband[2:0]``, ``frame_number[15:0]``
+     - u_scheduler, u_engine
+     - start frame (f, s) this cycle
+   * - ``sb_read``, ``sb_read_subband[2:0]``, ``sb_read_time[8:0]``
+     - u_engine, u_subband
+     - read the four points at times t, t + 64, t + 128, t + 192 of a subband
+   * - ``sb_data[111:0]``
+     - u_subband, u_engine
+     - the four points (point q in 28q+27:28q), 4 cycles after the request
+   * - ``delay_copy[47:0]``, ``step_copy[191:0]``, ``enable_copy``, ``map_valid``
+     - u_copies
+     - core copies, subband s in field s
+   * - ``chirp_request``, ``chirp_write``, ``chirp_index[10:0]``, ``chirp_wdata[15:0]``
+     - u_crossing, u_spectral
+     - held until ``chirp_done``; index = 256s + k
+   * - ``chirp_done``, ``chirp_rdata[15:0]``
+     - u_spectral, u_crossing
+     - one-cycle pulse, read data valid with it
+   * - ``chirp_pending``
+     - u_crossing, u_scheduler
+     - a chirp request is held at the core side
+
+Floorplan
+---------
+
+The core is sized for 53% utilization at the start of placement, with a 2:1 outline: core area = (cell area
+after scan insertion + 8,295 um2 of macros) / 0.53. Region boundaries are fractions of the core width W, and
+data flows west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - input and polyphase
+     - 0 to 0.17 W
+     - capture registers at the west pins, FIFO and history macros, MACs, DFT
+   * - subband buffer
+     - 0.17 W to 0.54 W
+     - the four 256x128 macros in a row, flush with the north core edge, pins facing west, each with a logic
+       column at its pins
+   * - transform and spectral
+     - 0.54 W to 0.87 W
+     - the four banks in a 2x2 group around the butterfly, the phase RAMs on the north side
+   * - output
+     - 0.87 W to W
+     - east registers at the east pins
+   * - control
+     - north strip over the transform region
+     - ring node, register map, crossing, scheduler
+
+The clock trunk runs from the clk_core pin at the middle of the south edge into the south band (about 36 um
+tall, under the subband macros) and along a west-east spine about 18 um from the south core edge. Branches run
+north to mid-height in the polyphase, transform and output regions with the region's gate at the end, and the
+subband gate sits on the spine under its macros. The power grid has M1 and M2 rails, M5 and M6 straps (also
+over the macros, whose supply pins are on M4), light M7 straps, and wide M8 and M9 straps for power only.
+Signals use M1 to M7.
