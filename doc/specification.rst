@@ -166,8 +166,9 @@ With these orders every read comes after the write it needs by a margin that bou
 first transition of each transform (pass 2 group 0 needs pass 1 group 48, so L ≤ 15), the spectral reads of
 k0 = 3 (group 48 of forward pass 4, so L ≤ 21) and inverse pass 1 group 15 (k0 = 60, so L ≤ 21). Passes with
 one latency never write in one cycle, and each writes at most one point per bank per cycle, so no bank ever
-takes two writes. The finished samples are read out from cycle 64 + L of the next frame's time, 48 beats,
-which ends before the next frame's second pass reads the banks at cycle 128. The proof script
+takes two writes. The finished samples are read out from cycle L of the next frame's time, 48 beats, one
+beat a cycle. The last sample of the frame is written in cycle L - 1, and the readout ends in cycle L + 47,
+before the next frame's second pass starts reading the banks in cycle 64. The proof script
 (model/schedule_proof.py) checks all of this over two frames back to back, and the testbench asserts one write
 per bank per cycle in every run.
 
