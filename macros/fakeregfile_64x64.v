@@ -1,0 +1,40 @@
+// Behavioural model of fakeregfile_64x64 for simulation: masked writes, reads of the old word
+module fakeregfile_64x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  rclk,
+  wdata_in,
+  wmask_in,
+  waddr_in,
+  wen_in,
+  wclk
+);
+
+  output reg  [63:0] rdata_out;
+  input  wire [5:0]  raddr_in;
+  input  wire        ren_in;
+  input  wire        rclk;
+  input  wire [63:0] wdata_in;
+  input  wire [63:0] wmask_in;
+  input  wire [5:0]  waddr_in;
+  input  wire        wen_in;
+  input  wire        wclk;
+
+  reg [63:0] mem [0:63];
+
+  // A mask bit of 1 writes its data bit
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+  // The read port drives no defined word while it is idle
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= {64{1'bx}};
+  end
+
+endmodule

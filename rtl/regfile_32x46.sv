@@ -1,0 +1,27 @@
+// Register file, 32 x 46, write and read ports on their own clocks
+// A mask bit of 1 writes that data bit. read_data is valid only in the cycle of read_clk after a read.
+module regfile_32x46 (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [45:0] write_data,
+  input  logic [45:0] write_mask,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data
+);
+
+  fakeregfile_32x46 u_macro (
+    .wclk(write_clk),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in(write_mask),
+    .rclk(read_clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data)
+  );
+
+endmodule
