@@ -1,0 +1,17 @@
+# Tool commands and their own options, included by the Makefile
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis runs one script that reads its settings from the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout stages: one batch session a script, with the thread count pinned
+PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+PNR_LOG_OPTION = -log
+
+# Commands of the router's own that the flow scripts source where present
+PNR_HOOKS := tools/hooks
