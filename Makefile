@@ -1,0 +1,79 @@
+# Build of the dedispersion slice through detailed placement
+
+include tools/tools.mk
+
+DESIGN := dedispersion_slice
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PIN_ORDER_FILE ?= doc/pin_order.csv
+PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
+FUNC_SDC := constraints/func.sdc
+
+RESULTS_DIR := $(BUILD)
+REPORTS_DIR := $(BUILD)/reports
+LOG_DIR := $(BUILD)/logs
+
+export PLATFORM_DIR THREADS MACRO_NAMES RESULTS_DIR REPORTS_DIR PIN_ORDER_FILE PNR_HOOKS
+export DESIGN_TOP := $(DESIGN)
+export SDC_FILE := $(FUNC_SDC)
+export SYNTH_NETLIST := $(BUILD)/synth.v
+export SYNTH_REPORT_DIR := $(REPORTS_DIR)
+export RTL_FILES
+
+.PHONY: all synth floorplan place flow check clean FORCE
+all: flow
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+flow: place
+
+# Content stamps
+# A stage is redone when the hash of its inputs and settings changes. The stamp is rewritten only then, so
+# file dates alone never start a stage.
+define content_stamp
+	@mkdir -p $(@D) $(REPORTS_DIR) $(LOG_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+LAYOUT_SCRIPTS := flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+$(BUILD)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(THREADS) $(MACRO_NAMES) $(PLATFORM_DIR))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(FUNC_SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+		flow/pdn.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/1_1_floorplan.log flow/floorplan.tcl
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/1_2_scan.log flow/scan_swap.tcl
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/1_3_pins.log flow/pins.tcl
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/1_4_pdn.log flow/pdn.tcl
+
+$(BUILD)/place.stamp: $(BUILD)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/2_place.odb: $(BUILD)/place.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/2_place.log flow/place.tcl
+
+# Floorplan, scan and constraint checks on the placed design
+check: $(BUILD)/2_place.odb
+	$(PYTHON) scripts/check_flow.py --logs $(LOG_DIR) --reports $(REPORTS_DIR)
+	$(PYTHON_EXE) scripts/check_floorplan.py --floorplan-def $(BUILD)/1_floorplan.def \
+		--placed-def $(BUILD)/2_place.def --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
