@@ -161,7 +161,7 @@ treated separately unless a complex product is written.
 Polyphase filter
 ~~~~~~~~~~~~~~~~
 
-The slice is built with TAPS taps per branch (a synthesis parameter, 4 to 12, set to 8). The window h has
+The slice is built with TAPS taps per branch (a synthesis parameter, 4 to 12, set to 12). The window h has
 8·TAPS coefficients of 12 bits, h[i] = round(2047 · w[i] · sinc((i - c)/8)), with c = (8·TAPS - 1)/2,
 w[i] = 0.5 - 0.5·cos(2π(i + 0.5)/(8·TAPS)) and sinc(x) = sin(πx)/(πx). Vector m holds the samples
 x[8m + p] of branch p = 0..7. For each branch

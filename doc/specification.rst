@@ -74,9 +74,31 @@ Units
      - clk_core
      - data-path restart, frame starts, gate enables
 
-TAPS is 8. The history macro gives one word of two samples per cycle, so 7 taps of a branch (28 reads per
-32-cycle vector) come from it, and the newest TAPS - 7 taps are held in registers. The filter is then busy
-28 of every 32 cycles at the nominal rate.
+The history macro gives one word of two samples per cycle, so 7 taps of a branch (28 reads per 32-cycle
+vector) come from it, and the newest TAPS - 7 taps are held in registers with their own multipliers. The filter
+is then busy 28 of every 32 cycles at the nominal rate, whatever TAPS is.
+
+TAPS was set after the first synthesis, to the value that brings the cell count nearest to the planned 52,000.
+The counts below are standard cells in the synthesized netlist (slow corner, registers kept, macros and
+scan swap not included), from the trial synthesis of the RTL as first committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - cells
+     - 45,625
+     - 45,721
+     - 46,354
+     - 46,877
+     - 48,622
+
+The register taps cost less than expected, so even 12 taps stay under 52,000, and TAPS is 12.
 
 Memories
 --------

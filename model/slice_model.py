@@ -7,7 +7,7 @@ import numpy as np
 
 from tables import sine_table, twiddles, window
 
-TAPS = 8
+TAPS = 12
 SUBBANDS = 8
 FRAME_SET = 1536
 POINTS = 256

@@ -63,7 +63,7 @@ def test_branch_sums_follow_the_window():
     h = window(model.TAPS)
     re, im = noise(7, 800)
     a_re, a_im = model.branch_sums(re, im)
-    for m in (7, 8, 50, 99):
+    for m in (model.TAPS - 1, model.TAPS, 50, 99):
         for p in range(8):
             total = sum(h[8 * t + 7 - p] * complex(re[8 * (m - t) + p], im[8 * (m - t) + p]) for t in range(model.TAPS))
             assert a_re[m, p] == (int(total.real) + 256) >> 9

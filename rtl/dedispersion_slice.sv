@@ -1,6 +1,6 @@
 // Dedispersion slice
 module dedispersion_slice #(
-  parameter int TAPS = 8
+  parameter int TAPS = 12
 ) (
   // South
   input  logic         clk_core,
