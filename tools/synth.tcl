@@ -27,12 +27,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+# TAPS is the sizing parameter of the filter; the RTL default is the chosen value
+set parameters {}
+if {[info exists ::env(TAPS)]} {
+    lappend parameters -parameter TAPS=$::env(TAPS)
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$::env(RTL_FILES)
 link_design $::env(DESIGN_TOP)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort medium
+synthesize -effort medium -stages $::env(RESULTS_DIR)/stages
 report_results
 report_design_area > $::env(SYNTH_REPORT_DIR)/synth_area.rpt
 report_cell_usage > $::env(SYNTH_REPORT_DIR)/synth_cells.rpt
