@@ -15,3 +15,9 @@ PNR_LOG_OPTION = -log
 
 # Commands of the router's own that the flow scripts source where present
 PNR_HOOKS := tools/hooks
+
+# Equivalence of the placed netlist with the RTL, with threads and wall time pinned
+EQUIV_THREADS := 8
+EQUIV_WALL_S := 1200
+EQUIV_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
+	tools/equiv.sh $(EQUIV_THREADS) $(EQUIV_WALL_S)
