@@ -1,0 +1,5 @@
+# Placed netlist against the RTL
+
+.PHONY: equiv
+equiv:
+	$(EQUIV_RUN)
