@@ -21,3 +21,10 @@ EQUIV_THREADS := 8
 EQUIV_WALL_S := 1200
 EQUIV_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
 	tools/equiv.sh $(EQUIV_THREADS) $(EQUIV_WALL_S)
+
+# Simulations of the checks in mk/checks.mk: four states, cell delays off, threads pinned
+SIM_THREADS := 4
+SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_TOP_OPTION = --top
+SIM_FILES_OPTION = -f
+SIM_DEFINE_OPTION = +define+
