@@ -26,11 +26,14 @@ module core_registers (
       if (copy_write && copy_address == 5'd0) begin
         enable_copy <= copy_data[0];
       end
-      if (copy_write && copy_address[4:3] == 2'b01) begin
-        delay_copy[6*field +: 6] <= copy_data[5:0];
-      end
-      if (copy_write && copy_address[4:3] == 2'b10) begin
-        step_copy[24*field +: 24] <= copy_data;
+      // Fields by constant index: a variable part-select on the left is read wrongly by one front end
+      for (int subband = 0; subband < 8; subband++) begin
+        if (copy_write && copy_address[4:3] == 2'b01 && field == 3'(subband)) begin
+          delay_copy[6*subband +: 6] <= copy_data[5:0];
+        end
+        if (copy_write && copy_address[4:3] == 2'b10 && field == 3'(subband)) begin
+          step_copy[24*subband +: 24] <= copy_data;
+        end
       end
       if (map_final) begin
         map_valid <= 1'b1;

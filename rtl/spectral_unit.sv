@@ -94,9 +94,11 @@ module spectral_unit (
   assign chirp_write_load = chirp_state == CHIRP_WRITE && slot_free;
   assign chirp_read_word = ram_read_data[chirp_macro];
 
+  // Lane merge by constant index: a variable part-select on the left is read wrongly by one front end
   always_comb begin
-    chirp_merged = chirp_read_word;
-    chirp_merged[16*chirp_lane +: 16] = chirp_wdata;
+    for (int lane = 0; lane < 4; lane++) begin
+      chirp_merged[16*lane +: 16] = (chirp_lane == 2'(lane)) ? chirp_wdata : chirp_read_word[16*lane +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
