@@ -49,7 +49,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -82,7 +82,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=chirp_table",
+      "+test=tones",
+      "+test=delay",
+      "+test=ramp",
+      "+test=sync",
+      "+test=early",
+      "+test=smp_fast",
+      "+test=overflow",
+      "+test=reset_alone",
+      "+test=reset_core",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/interface.rst",
