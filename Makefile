@@ -1,4 +1,4 @@
-# Build of the dedispersion slice through detailed placement
+# Build of the dedispersion slice from synthesis to GDS
 
 include tools/tools.mk
 
@@ -9,7 +9,9 @@ BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PIN_ORDER_FILE ?= doc/pin_order.csv
 PYTHON ?= python3
+OPENROAD ?= openroad
 PYTHON_EXE ?= $(PYTHON)
+LAYOUT_PICTURE ?= doc/layout.png
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
@@ -26,12 +28,19 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export SYNTH_REPORT_DIR := $(REPORTS_DIR)
 export RTL_FILES
 
-.PHONY: all synth floorplan place flow check clean FORCE
+.PHONY: all synth floorplan global_place scan place cts route final gds picture flow check clean FORCE
 all: flow
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
+global_place: $(BUILD)/2_1_global_place.odb
+scan: $(BUILD)/2_2_scan_stitch.odb
 place: $(BUILD)/2_place.odb
-flow: place
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/final.odb
+final: $(REPORTS_DIR)/final_timing.rpt
+gds: $(BUILD)/final.gds
+picture: $(LAYOUT_PICTURE)
+flow: final gds
 
 # Content stamps
 # A stage is redone when the hash of its inputs and settings changes. The stamp is rewritten only then, so
@@ -64,8 +73,58 @@ $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
 $(BUILD)/place.stamp: $(BUILD)/1_floorplan.odb $(FUNC_SDC) flow/place.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
 	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
 
-$(BUILD)/2_place.odb: $(BUILD)/place.stamp
-	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/2_place.log flow/place.tcl
+$(BUILD)/2_1_global_place.odb: $(BUILD)/place.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/2_1_global_place.log flow/place.tcl
+
+$(BUILD)/scan.stamp: $(BUILD)/2_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/2_2_scan_stitch.odb: $(BUILD)/scan.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/2_2_scan_stitch.log flow/scan_stitch.tcl
+
+$(BUILD)/detail_place.stamp: $(BUILD)/2_2_scan_stitch.odb $(FUNC_SDC) flow/detail_place.tcl $(LAYOUT_SCRIPTS) \
+		tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/2_place.odb: $(BUILD)/detail_place.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/2_place.log flow/detail_place.tcl
+
+# Clock tree, routing and fill
+$(BUILD)/cts.stamp: $(BUILD)/2_place.odb $(FUNC_SDC) flow/cts.tcl flow/clock_latency.tcl $(LAYOUT_SCRIPTS) \
+		tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/3_cts.log flow/cts.tcl
+
+$(BUILD)/route.stamp: $(BUILD)/3_cts.odb $(FUNC_SDC) flow/route.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/final.odb: $(BUILD)/route.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/4_route.log flow/route.tcl
+
+$(BUILD)/final.stamp: $(BUILD)/final.odb $(FUNC_SDC) flow/final_report.tcl flow/clock_latency.tcl \
+		$(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(REPORTS_DIR)/final_timing.rpt: $(BUILD)/final.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/5_final_report.log flow/final_report.tcl
+
+# GDS and picture, with the open tools
+$(BUILD)/gds.stamp: $(BUILD)/final.odb scripts/stream_gds.py FORCE
+	$(call content_stamp,$(PYTHON_EXE) $(PLATFORM_DIR))
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
+		--macros $(MACRO_NAMES) --output $@ > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+
+$(BUILD)/picture.stamp: $(BUILD)/final.odb flow/picture.tcl FORCE
+	$(call content_stamp,$(OPENROAD) $(PLATFORM_DIR))
+
+$(LAYOUT_PICTURE): $(BUILD)/picture.stamp
+	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
 
 # Floorplan, scan and constraint checks on the placed design
 check: $(BUILD)/2_place.odb
@@ -77,3 +136,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include mk/equiv.mk
+
+include $(filter-out mk/equiv.mk,$(wildcard mk/*.mk))

@@ -17,8 +17,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Mode
 # Scan is held off in this mode, so the clock muxes select the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
-# Shift is held off, so the flops capture their functional data and the regional gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets scan_en_free after the clock tree, so that the shift paths between flops of one clock get
+# hold repair as well.
+if {!([info exists ::scan_en_free] && $::scan_en_free)} {
+    # Shift is held off, so the flops capture their functional data and the regional gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
 # The shift clock is held still by the tester in this mode.
 set_case_analysis 0 [get_ports clk_scan]
 
@@ -109,3 +113,19 @@ set status_to_ring [get_pins u_regmap/*_meta/meta*/D]
 set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks {clk_core clk_smp}] -to $status_to_ring
 # Asynchronous clocks: the synchronizer first stage has no hold relation to the launching clock.
 set_false_path -hold -from [get_clocks {clk_core clk_smp}] -to $status_to_ring
+
+# Scan chains
+# The layout flow times the scan inputs against clk_core, whose tree clk_scan follows in shift, so that the first
+# flop of each chain gets hold repair there. Sign-off times them in the shift mode only.
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+    set scan_inputs [get_ports {scan_in[*]}]
+    set_input_delay {*}$core_outside -max 500 $scan_inputs
+    set_input_delay {*}$core_outside -min 0 $scan_inputs
+}
+
+# Lockup latches exist only once the chains are stitched after placement
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    # One chain passes from clk_core to clk_ring through a lockup latch on clk_core. Shift is off in this mode,
+    # so that latch carries no functional data to clk_ring.
+    set_false_path -from [get_clocks clk_core] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk_ring]
+}

@@ -26,6 +26,33 @@ proc read_libraries {} {
     }
 }
 
+# Libraries at the slow and the fast corner, for the tree and the stages after it. The macros have one
+# typical view, which serves both.
+proc read_corner_libraries {} {
+    global platform_dir macro_masters
+    set libdir $platform_dir/lib/NLDM
+    define_corners slow fast
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {L R SL} {
+            read_liberty -corner $corner $libdir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libdir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $libdir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libdir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+            read_liberty -corner $corner $libdir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $libdir/$macro.lib
+        }
+    }
+}
+
 # Tool-specific commands, kept apart from the flow
 proc source_hook {stage} {
     if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$stage.tcl]} {
@@ -67,4 +94,45 @@ set pin_layer_vertical M5
 
 # Placement
 set place_density 0.62
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set clock_ports {clk_core clk_smp clk_ring clk_scan}
+set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF*x4* DFFHQx4* DFFLQ* ASYNC_DFF* DFFASR* DHL* DLL* ICG*}
+
+# Scan
+# Chains visit the clock trees in this order, roughly west to east, and each change of tree costs a lockup latch
+set scan_clock_roots {
+    smp u_clock_mux_smp/u_mux
+    pfb u_gate_pfb/u_icg
+    subband u_gate_subband/u_icg
+    transform u_gate_transform/u_icg
+    output u_gate_output/u_icg
+    core u_clock_mux_core/u_mux
+    ring u_clock_mux_ring/u_mux
+}
+set scan_tree_order {smp pfb subband transform output core ring}
+set scan_stripe_height 5.4
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_out_gate_master AND2x2_ASAP7_75t_R
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx8_ASAP7_75t_R
+set scan_enable_leaf_fanout 40
+set scan_enable_fanout 12
+
+# Clock tree
+set clock_corners {slow fast}
+set clock_spine_offset 18.0
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_balance_rounds 3
+set clock_balance_step 24.0
+set hold_margin 10
+set setup_margin 0
+
+# Routing
+set routing_adjustment 0.25
+set route_slack_limit 25
+set route_time_limit 2400
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}

@@ -206,13 +206,13 @@ def check_scan(design, settings):
     if plain:
         faults.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
 
-    # Nets by their loads, and the outputs of flops and of buffers that repair put on the chains
+    # Nets by their loads, and the outputs of flops, lockup latches and buffers that repair put on the chains
     loads = {}
     output = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
             loads.setdefault(net, []).append((instance, pin))
-            if pin in ("QN", "Y"):
+            if pin in ("QN", "Q", "Y"):
                 output[instance] = net
 
     def next_flops(net, seen):
@@ -220,8 +220,8 @@ def check_scan(design, settings):
         for instance, pin in loads.get(net, []):
             if instance in flops and pin == "SI":
                 found.append(instance)
-            elif instance in components and re.match(r"(BUF|INV|HB)", components[instance]["master"]) \
-                    and pin == "A" and instance not in seen:
+            elif instance in components and re.match(r"(BUF|INV|HB|DLL)", components[instance]["master"]) \
+                    and pin in ("A", "D") and instance not in seen:
                 seen.add(instance)
                 found += next_flops(output.get(instance), seen)
         return found

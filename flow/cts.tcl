@@ -1,0 +1,358 @@
+# Clock tree: hand-built clk_core trunk and spine, gates at the branch ends, local trees below them
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock_latency.tcl
+read_corner_libraries
+read_db $results/2_place.odb
+
+# scan_en stays free in the layout flow from here on, so the shift paths get hold repair
+set ::scan_en_free 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {um} { ord::microns_to_dbu $um }
+proc plain_name {object} { string map {\\ {}} [$object getName] }
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [string map {/ \\/} $name]]
+    if {$inst eq "NULL"} { error "no instance $name" }
+    return $inst
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+proc first_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    error "[plain_name $inst] has no input"
+}
+proc center {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set spine_y [expr {$core_y0 + $clock_spine_offset}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+set branch_y [expr {($spine_y + $middle_y) / 2.0}]
+
+# A point clear of every macro and its halo, moved sideways to the nearer free edge
+proc clear_point {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[um [$box xMin]] - $::macro_halo_x - 1.0}]
+        set x1 [expr {[um [$box xMax]] + $::macro_halo_x + 1.0}]
+        set y0 [expr {[um [$box yMin]] - $::macro_halo_y - 1.0}]
+        set y1 [expr {[um [$box yMax]] + $::macro_halo_y + 1.0}]
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        }
+    }
+    list [expr {min(max($x, $::core_x0 + 1.0), $::core_x1 - 1.0)}] $y
+}
+
+proc move_to {inst x y} {
+    lassign [clear_point $x $y] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master_name name x y input_net} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+    move_to $inst $x $y
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Gates and their enable flops
+set gates {pfb u_gate_pfb subband u_gate_subband transform u_gate_transform output u_gate_output}
+set gate_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set source [[driver_of $clock_net] getInst]
+    dict for {region prefix} $gates {
+        if {[plain_name $source] eq "$prefix/u_icg"} { dict lappend gate_flops $region $inst }
+    }
+}
+
+# Each gate goes to its branch end above the centre of its flops, the subband gate onto the spine. The enable
+# flop and the cells between it and the gate sit beside it.
+set gate_places {}
+dict for {region prefix} $gates {
+    set xs [lmap inst [dict get $gate_flops $region] { lindex [center $inst] 0 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {$region eq "subband" ? $spine_y + 2.0 : $middle_y}]
+    lassign [clear_point $x $y] x y
+    dict set gate_places $region [list $x $y]
+    set icg [find_inst $prefix/u_icg]
+    move_to $icg $x $y
+    set net [[$icg findITerm ENA] getNet]
+    set offset 1.5
+    while {1} {
+        set source [[driver_of $net] getInst]
+        move_to $source [expr {$x + $offset}] $y
+        set offset [expr {$offset + 1.0}]
+        if {[string match SDFH* [[$source getMaster] getName]]} {
+            dict set enable_flop $region $source
+            break
+        }
+        set net [[first_input $source] getNet]
+    }
+}
+
+# Clock muxes at their pins
+proc pin_center {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [pin_center clk_core] core_pin_x core_pin_y
+move_to [find_inst u_clock_mux_core/u_mux] $core_pin_x [expr {$core_y0 + 2.0}]
+move_to [find_inst u_clock_mux_core/u_select] [expr {$core_pin_x + 2.0}] [expr {$core_y0 + 2.0}]
+lassign [pin_center clk_smp] smp_pin_x smp_pin_y
+move_to [find_inst u_clock_mux_smp/u_mux] [expr {$core_x0 + 2.0}] $smp_pin_y
+move_to [find_inst u_clock_mux_smp/u_select] [expr {$core_x0 + 2.0}] [expr {$smp_pin_y + 1.0}]
+lassign [pin_center clk_ring] ring_pin_x ring_pin_y
+move_to [find_inst u_clock_mux_ring/u_mux] $ring_pin_x [expr {$core_y1 - 2.0}]
+move_to [find_inst u_clock_mux_ring/u_select] [expr {$ring_pin_x + 2.0}] [expr {$core_y1 - 2.0}]
+
+# Macro clock pins hang on the register trees after the build, so the tree builder does not balance them apart
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [plain_name [[driver_of $net] getInst]]]
+        $iterm disconnect
+    }
+}
+
+# Trunk: the core mux feeds a buffer on the spine under the pin. The spine runs west to the subband gate and on
+# to the polyphase branch, and east to the transform and output branches, each of which starts with a buffer on
+# the spine and runs north to its gate.
+set core_root [[[find_inst u_clock_mux_core/u_mux] findITerm Y] getNet]
+set core_sinks {}
+foreach iterm [$core_root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend core_sinks $iterm
+    $iterm disconnect
+}
+set x_of [dict map {region place} $gate_places { lindex $place 0 }]
+set spine [new_buffer $clock_trunk_buffer clock_spine $core_pin_x $spine_y $core_root]
+set spine_west [new_buffer $clock_trunk_buffer clock_spine_west [dict get $x_of subband] $spine_y $spine]
+set pfb_branch [new_buffer $clock_trunk_buffer clock_branch_pfb [dict get $x_of pfb] $spine_y $spine_west]
+set transform_branch [new_buffer $clock_trunk_buffer clock_branch_transform [dict get $x_of transform] \
+    $spine_y $spine]
+set output_branch [new_buffer $clock_trunk_buffer clock_branch_output [dict get $x_of output] $spine_y \
+    $transform_branch]
+set ungated_root [new_buffer $clock_trunk_buffer clock_ungated $core_pin_x [expr {$spine_y + 3.0}] $spine]
+set trunk_nets [list $core_root $spine $spine_west $pfb_branch $transform_branch $output_branch]
+
+# Taps: each gate and its enable flop hang on the trunk at the branch end, everything else on the ungated tree
+set feeds [dict create pfb $pfb_branch subband $spine_west transform $transform_branch output $output_branch]
+set taps {}
+dict for {region prefix} $gates {
+    set icg [find_inst $prefix/u_icg]
+    set flop [dict get $enable_flop $region]
+    dict set taps $region [list [dict get $feeds $region] [list [$icg findITerm CLK]]]
+    dict set taps enable_$region [list [dict get $feeds $region] [list [$flop findITerm CLK]]]
+}
+set tap_cells {}
+dict for {tap entry} $taps {
+    lappend tap_cells [[lindex $entry 1 0] getInst]
+}
+set ungated_pins {}
+foreach iterm $core_sinks {
+    if {[$iterm getInst] in $tap_cells} continue
+    lappend ungated_pins $iterm
+}
+dict for {tap entry} $taps {
+    lassign $entry net pins
+    foreach iterm $pins { $iterm connect $net }
+}
+foreach iterm $ungated_pins { $iterm connect $ungated_root }
+dict set taps core [list $spine [list [[find_inst clock_ungated] findITerm A]]]
+
+# Legal places for the moved and new cells, which then stay
+detailed_placement
+set trunk_cells [list u_clock_mux_core/u_mux u_clock_mux_smp/u_mux u_clock_mux_ring/u_mux clock_spine \
+    clock_spine_west clock_branch_pfb clock_branch_transform clock_branch_output clock_ungated]
+dict for {region prefix} $gates {
+    lappend trunk_cells $prefix/u_icg [plain_name [dict get $enable_flop $region]]
+}
+foreach name $trunk_cells {
+    [find_inst $name] setPlacementStatus FIRM
+}
+
+# Double width and spacing on the trunk
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Local trees under the gates, the ungated tree and the two other clocks
+set tree_nets [list $ungated_root]
+dict for {region prefix} $gates {
+    lappend tree_nets [[[find_inst $prefix/u_icg] findITerm GCLK] getNet]
+}
+lappend tree_nets [[[find_inst u_clock_mux_smp/u_mux] findITerm Y] getNet]
+lappend tree_nets [[[find_inst u_clock_mux_ring/u_mux] findITerm Y] getNet]
+set tree_nets [lmap net $tree_nets { $net getName }]
+set ::cts_tool_options {}
+source_hook cts
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_buffers -root_buf $clock_trunk_buffer -apply_ndr none \
+    {*}$::cts_tool_options
+
+# Macro clock pins hang on the register tree: each macro gets a buffer of its own, driven from the net above the
+# leaf buffer nearest to its pins, because a macro clock pin loads like fifty register pins
+proc tree_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master_name]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+set macro_roots [dict create u_clock_mux_smp/u_mux [[[find_inst u_clock_mux_smp/u_mux] findITerm Y] getNet] \
+    u_clock_mux_core/u_mux $ungated_root]
+dict for {region prefix} $gates {
+    dict set macro_roots $prefix/u_icg [[[find_inst $prefix/u_icg] findITerm GCLK] getNet]
+}
+set macro_buffers {}
+foreach entry $macro_clocks {
+    lassign $entry iterm source
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![dict exists $macro_buffers $macro]} {
+        set best ""
+        foreach leaf [tree_leaves [dict get $macro_roots $source]] {
+            lassign [center [[driver_of $leaf] getInst]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+        }
+        set leaf_driver [[driver_of [lindex $best 1]] getInst]
+        set parent [[$leaf_driver findITerm A] getNet]
+        set name "clock_macro_[llength [dict keys $macro_buffers]]"
+        set net [new_buffer [[$leaf_driver getMaster] getName] $name [expr {$x - 2.0}] $y $parent]
+        dict set macro_buffers $macro $net
+    }
+    $iterm connect [dict get $macro_buffers $macro]
+}
+detailed_placement
+
+# Balance the taps: the latest tree sets the aim, and the earlier ones get delay cells ahead of their tap pins,
+# never enough to pass the aim.
+# clk_smp and clk_ring come to the same latency, because in scan shift all three trees hang on clk_scan and the
+# paths between them are then timed together.
+foreach {tap mux} {smp u_clock_mux_smp/u_mux ring u_clock_mux_ring/u_mux} {
+    set net [[[find_inst $mux] findITerm Y] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend pins $iterm }
+    }
+    dict set taps $tap [list $net $pins]
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cells 0
+set aim ""
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set regions [clock_region_pins]
+    set means {}
+    foreach region {pfb subband transform output core smp ring} {
+        dict set means $region [mean [clock_latencies [dict get $regions $region] slow]]
+    }
+    foreach pin [dict get $regions enable] {
+        set gate [lindex [regexp -inline {u_gate_(\w+)/} $pin] 1]
+        dict set means enable_$gate [mean [clock_latencies [list $pin] slow]]
+    }
+    if {$aim eq ""} { set aim [tcl::mathfunc::max {*}[dict values $means]] }
+    puts "Clock balance round $round, aim [format %.1f $aim]: [dict map {tap value} $means { format %.1f $value }]"
+    set added 0
+    dict for {tap value} $means {
+        set count [expr {int(floor(($aim - $value) / $clock_balance_step))}]
+        if {$count < 1} continue
+        lassign [dict get $taps $tap] net pins
+        lassign [center [[lindex $pins 0] getInst]] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set delayed [new_buffer $clock_delay_buffer clock_delay_$delay_cells [expr {$x - 1.5 * ($k + 1)}] \
+                [expr {$y - 1.0}] $net]
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+            set net $delayed
+            incr delay_cells
+            incr added
+        }
+        dict set taps $tap [list $net $pins]
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Clock balance: $delay_cells delay cells"
+
+# Timing with the tree: port budgets from the new latencies, then setup and hold at both corners
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source_hook cts_repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+write_clock_regions [clock_region_table $clock_corners] $reports/3_cts_clock_regions.rpt
+report_corner_slack $clock_corners $reports/3_cts_slack.rpt
+report_design_area > $reports/3_cts_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_cts_electrical.rpt
+with_output_to_variable paths {
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1
+}
+set stream [open $reports/3_cts_paths.rpt w]
+puts $stream $paths
+close $stream
+
+global_connect
+write_checkpoint_files 3_cts

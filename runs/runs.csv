@@ -1,0 +1,6 @@
+run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+01_scan_stitch,2026-12-23,detailed placement,29.1,0.0,,,,,8 chains of 1107 flops and 6 lockup latches; ideal clocks at the slow corner
+02_clock_trunk,2026-12-23,clock tree,21.4,0.0,10.1,,,16589,hand trunk and balancing: insertion 332.8 ps and skew 32.9 ps at the slow corner (estimate)
+03_route_overflow,2026-12-23,final,22.5,0.0,10.3,0,0,16621,one congested gcell on M6 until the local trees lost their non-default rule
+04_shift_hold,2026-12-23,final,16.2,0.0,6.5,0,0,16621,sign-off found shift hold between the trees and unbuffered ports; smp and ring trees balanced to clk_core and port buffers added
+05_shift_crossings,2026-12-23,final,8.0,0.0,7.7,0,0,16609,shift hold left out at crossing inputs; scan_in padded in the flow; scan_out buffered; sign-off slack and electrical pass
