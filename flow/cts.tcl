@@ -73,8 +73,9 @@ proc move_to {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# The buffer takes the name of its output net with a suffix, since a netlist can't give a cell and a net one name
 proc new_buffer {master_name name x y input_net} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] ${name}_buffer]
     move_to $inst $x $y
     [$inst findITerm A] connect $input_net
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -191,12 +192,13 @@ dict for {tap entry} $taps {
     foreach iterm $pins { $iterm connect $net }
 }
 foreach iterm $ungated_pins { $iterm connect $ungated_root }
-dict set taps core [list $spine [list [[find_inst clock_ungated] findITerm A]]]
+dict set taps core [list $spine [list [[find_inst clock_ungated_buffer] findITerm A]]]
 
 # Legal places for the moved and new cells, which then stay
 detailed_placement
-set trunk_cells [list u_clock_mux_core/u_mux u_clock_mux_smp/u_mux u_clock_mux_ring/u_mux clock_spine \
-    clock_spine_west clock_branch_pfb clock_branch_transform clock_branch_output clock_ungated]
+set trunk_cells [list u_clock_mux_core/u_mux u_clock_mux_smp/u_mux u_clock_mux_ring/u_mux clock_spine_buffer \
+    clock_spine_west_buffer clock_branch_pfb_buffer clock_branch_transform_buffer clock_branch_output_buffer \
+    clock_ungated_buffer]
 dict for {region prefix} $gates {
     lappend trunk_cells $prefix/u_icg [plain_name [dict get $enable_flop $region]]
 }
@@ -259,7 +261,9 @@ foreach entry $macro_clocks {
     set box [$iterm getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {![dict exists $macro_buffers $macro]} {
+    # One buffer per macro and clock: the FIFO's write and read ports run on different clocks
+    set key [list [$macro getName] $source]
+    if {![dict exists $macro_buffers $key]} {
         set best ""
         foreach leaf [tree_leaves [dict get $macro_roots $source]] {
             lassign [center [[driver_of $leaf] getInst]] leaf_x leaf_y
@@ -270,9 +274,9 @@ foreach entry $macro_clocks {
         set parent [[$leaf_driver findITerm A] getNet]
         set name "clock_macro_[llength [dict keys $macro_buffers]]"
         set net [new_buffer [[$leaf_driver getMaster] getName] $name [expr {$x - 2.0}] $y $parent]
-        dict set macro_buffers $macro $net
+        dict set macro_buffers $key $net
     }
-    $iterm connect [dict get $macro_buffers $macro]
+    $iterm connect [dict get $macro_buffers $key]
 }
 detailed_placement
 
