@@ -1078,8 +1078,8 @@ module dedispersion_slice_tb;
     ring.fill_mode = 0;
     ring.wait_idle();
     wait_map_valid();
-    for (int i = 0; i < 64; i++)
-      ring.send_message(ring.request(1, 0, 16'h0800 + 16'($urandom_range(0, 2047)), 32'h0), id);
+    for (int i = 0; i < 2048; i++)
+      ring.send_message(ring.request(1, 0, 16'h0800 + 16'(i), 32'h0), id);
     ring.wait_idle();
     check_status(4'h8);
   endtask
@@ -1090,7 +1090,7 @@ module dedispersion_slice_tb;
     int needed;
     load_case(case_name);
     if (!$value$plusargs("passes=%d", passes))
-      passes = 1;
+      passes = 3;
 
     // The input is sent again from its start at a multiple of a frame set past the last expected frame
     needed = 8 * (192 * expected_beat[expected_count - 1][151:136] + 20 * 7 + 223) + 8;
@@ -1628,7 +1628,7 @@ module dedispersion_slice_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.9765625;
     if (!$value$plusargs("smp_ppm=%f", smp_ppm))
-      smp_ppm = 0.0;
+      smp_ppm = (test_name == "smp_fast") ? 10000.0 : 0.0;
     ring_period = 10.0;
     set_smp_rate(1.0 + smp_ppm * 1.0e-6);
     watchdog_ns = 2.0e6;
