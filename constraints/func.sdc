@@ -117,15 +117,23 @@ set_false_path -hold -from [get_clocks {clk_core clk_smp}] -to $status_to_ring
 # Scan chains
 # The layout flow times the scan inputs against clk_core, whose tree clk_scan follows in shift, so that the first
 # flop of each chain gets hold repair there. Sign-off times them in the shift mode only.
+set scan_inputs [get_ports {scan_in[*]}]
 if {[info exists ::scan_en_free] && $::scan_en_free} {
-    set scan_inputs [get_ports {scan_in[*]}]
     set_input_delay {*}$core_outside -max 500 $scan_inputs
     set_input_delay {*}$core_outside -min 0 $scan_inputs
+} else {
+    # scan_in reaches only SI pins, which take nothing while scan_en is 0 in this mode. One core period bounds
+    # the inputs anyway, so that no path is left untimed.
+    set_max_delay -ignore_clock_latency 976.5625 -from $scan_inputs
+    # No hold relation: the input is static in this mode.
+    set_false_path -hold -from $scan_inputs
 }
 
 # Lockup latches exist only once the chains are stitched after placement
 if {[llength [get_cells -quiet scan_lockup_*]]} {
     # One chain passes from clk_core to clk_ring through a lockup latch on clk_core. Shift is off in this mode,
-    # so that latch carries no functional data to clk_ring.
-    set_false_path -from [get_clocks clk_core] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk_ring]
+    # so the latch carries no functional data to clk_ring, but a core period still bounds the crossing.
+    set_max_delay -ignore_clock_latency 976.5625 -from [get_cells scan_lockup_*] -to [get_clocks clk_ring]
+    # Asynchronous clocks: no hold relation between the latch and the clk_ring flop behind it.
+    set_false_path -hold -from [get_cells scan_lockup_*] -to [get_clocks clk_ring]
 }
