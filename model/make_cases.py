@@ -5,6 +5,7 @@ from pathlib import Path
 import numpy as np
 
 import slice_model as model
+from tables import window
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -124,6 +125,47 @@ def check_single_stream(words, frames):
     assert model.ready_frames(len(words)) == frames
 
 
+def on_subband_six(envelope):
+    """Samples x[8m + p] = j·u[m]·(-j)^p, which reach the imaginary part of subband 6 alone."""
+    u = np.asarray(envelope, dtype=np.int64)
+    re = np.zeros(8 * len(u), dtype=np.int64)
+    im = np.zeros(8 * len(u), dtype=np.int64)
+    for p in range(8):
+        parts = [(0 * u, u), (u, 0 * u), (0 * u, -u), (-u, 0 * u)][p % 4]
+        re[p::8], im[p::8] = parts
+    return re, im
+
+
+def overshoot_pattern(amplitude, fine, sign):
+    """Envelope whose last vector meets the sign of every tap sum of the window, the filter's largest output."""
+    h = window(model.TAPS)
+    tap_sums = [sum(h[8 * t + 7 - p] for p in range(8)) for t in range(model.TAPS)]
+    signs = [1 if total >= 0 else -1 for total in tap_sums]
+    pattern = [sign * amplitude * signs[t] for t in range(model.TAPS)]
+    pattern[1] += sign * fine * signs[1]
+    return pattern[::-1]
+
+
+def subband_six_peak(pattern):
+    envelope = np.zeros(3 * model.TAPS, dtype=np.int64)
+    envelope[model.TAPS:2 * model.TAPS] = pattern
+    y_im = model.dft8(*model.branch_sums(*on_subband_six(envelope)))["y"][1]
+    return int(model.rnd(y_im[2 * model.TAPS - 1, 6], 3))
+
+
+def pattern_for(target):
+    """Overshoot pattern whose peak on subband 6 rounds to target, found by coarse then fine steps."""
+    sign = 1 if target > 0 else -1
+    amplitude = 1200
+    while sign * subband_six_peak(overshoot_pattern(amplitude + 1, 0, sign)) <= sign * target:
+        amplitude += 1
+    for fine in range(0, 1000, 5):
+        pattern = overshoot_pattern(amplitude + 1, -fine, sign)
+        if subband_six_peak(pattern) == target:
+            return pattern
+    raise ValueError(f"no pattern reaches {target}")
+
+
 # Cases
 
 def workload():
@@ -181,6 +223,40 @@ def tones():
         "No chirp, delay or step. CONTROL.enable = 1.",
     ]
     write_case("tones", words, model.setup_messages(registers), {"expected.hex": beats}, notes)
+
+
+def saturation():
+    count = samples_for(2)
+    targets = [8188, 8189, 8190, 8191, 8192, 8193, 8194, 8195, 8196, 8200, -8191, -8192, -8193, -8196, -8200]
+    spacing = 2 * model.TAPS
+    # Peaks among the kept samples of frames 1 and 2 of subband 6, which are 312 to 695
+    first_peak = model.FRAME_STEP + model.STAGGER * 6 + 18
+    envelope = np.zeros(count // 8, dtype=np.int64)
+    for i, target in enumerate(targets):
+        peak = first_peak + i * spacing
+        envelope[peak - model.TAPS + 1:peak + 1] = pattern_for(target)
+    re, im = on_subband_six(envelope)
+    re = np.concatenate([re, np.zeros(count - len(re), dtype=np.int64)])
+    im = np.concatenate([im, np.zeros(count - len(im), dtype=np.int64)])
+
+    y_im = model.dft8(*model.branch_sums(re, im))["y"][1]
+    peaks = [int(model.rnd(y_im[first_peak + i * spacing, 6], 3)) for i in range(len(targets))]
+    assert peaks == targets, peaks
+
+    words = words_from(re, im, grid_syncs(0, count))
+    registers = registers_with(1)
+    frames = frame_list(1, 2)
+    check_single_stream(words, frames)
+    beats = stream_beats(words, registers, frames)
+    notes = [
+        "Patterns at the edge of the input range on subband 6 alone, one every 24 vectors from vector",
+        f"{first_peak}. Each one matches the signs of the filter's tap sums, so the filter overshoots and the",
+        "imaginary part of the subband sample at its last vector rounds to one of",
+        f"{targets}",
+        "before the 14-bit saturation, which clips those beyond 8,191 or below -8,192.",
+        "No chirp, delay or step. CONTROL.enable = 1.",
+    ]
+    write_case("saturation", words, model.setup_messages(registers), {"expected.hex": beats}, notes)
 
 
 def delay():
@@ -293,6 +369,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     workload()
     tones()
+    saturation()
     delay()
     ramp()
     sync()

@@ -901,6 +901,24 @@ module dedispersion_slice_tb;
     check_status(4'hc);
   endtask
 
+  // Tones with idle input cycles, then a restart into input that drives the subband samples to saturation
+  task automatic test_tones();
+    run_stream_case("tones", 6);
+    load_case("saturation");
+    fresh_stream();
+    send_setup();
+    settle();
+    smp_idle_percent = 0;
+    spacing_check = 1'b1;
+    latency_steady = 1'b1;
+    expect_stream(expected_count, 1, 0);
+    start_stream(input_count, 1, 0);
+    wait_stream_sent();
+    wait_beats_done(14000);
+    quiet(2000);
+    check_status(4'hc);
+  endtask
+
   task automatic test_workload();
     int id;
     load_case("workload");
@@ -1648,7 +1666,7 @@ module dedispersion_slice_tb;
     case (test_name)
       "workload": test_workload();
       "chirp_table": test_chirp_table();
-      "tones": run_stream_case("tones", 6);
+      "tones": test_tones();
       "delay": test_delay();
       "ramp": run_stream_case("ramp", 0);
       "sync": test_switch("sync");
