@@ -104,3 +104,17 @@ argument.
      - medium
      - Ring requests go ahead of the resend, with a one-entry holding register ahead of the handshake.
      - ``resets`` (chirp writes starting at each cycle of the resend, then readback)
+   * - P1
+     - Found in simulation while tracing surviving mutants: a chirp read that the ring side accepts in the ring
+       cycle before a core reset reaches the crossing is answered with data 0 and the error bit clear, although
+       the RAM still held the phase.
+     - low
+     - Open. The reply should carry the error bit when the crossing is reset with a read in flight. The bench
+       accepts either answer in that window, which the specification does not bound.
+     - listed in signoff/pending; no test yet
+   * - P2
+     - The bench can't assert one write per bank per cycle from the ports, and the rules keep it out of the DUT.
+     - low
+     - The engine has one write stage fed by one item per cycle at the common latency, so two writes to a bank
+       in a cycle can't be formed. The orders are held by the schedule proof.
+     - model/schedule_proof.py; the per-cycle assertion is listed as not done
