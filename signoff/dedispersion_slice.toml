@@ -73,9 +73,3 @@ reason = "status bits read over the ring; each bit is sticky or changes seldom, 
 scheme = "qualified"
 from = ["u_crossing.ring_value", "u_crossing.core_answer"]
 reason = "words held stable by the sending side until the toggle handshake completes"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan inputs reach only scan-data pins, which capture nothing while scan_en is 0 in functional mode"
