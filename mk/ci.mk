@@ -13,9 +13,9 @@ model-check:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/schedule_proof.py
 
-# Lock, design rules, every bench run and mutants; SIGNOFF OPEN and PARTIAL exit 0
+# Lock, design rules, every bench run, coverage and mutants; SIGNOFF OPEN and PARTIAL exit 0
 function-check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 early-check: $(BUILD)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
