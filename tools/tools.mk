@@ -28,3 +28,6 @@ SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(
 SIM_TOP_OPTION = --top
 SIM_FILES_OPTION = -f
 SIM_DEFINE_OPTION = +define+
+
+# A failed immediate assertion in the simulator's log
+SIM_ASSERT_PATTERN := \[ProcAssertFail\]
