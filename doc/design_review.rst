@@ -28,15 +28,16 @@ argument.
      - high
      - Every gate is on while the core reset or the data-path reset is asserted. The 80 ns minimum covers the
        synchronizer, the enable flop and two gated edges.
-     - ``resets`` (core reset in idle and mid-pass), the four-state reset simulation from all X
+     - ``reset_alone`` (core reset mid-pass), ``reset_core`` (core reset in idle), the four-state reset
+       simulation from all X
    * - R3
      - The first forward pass reads through the subband buffer's registers, so its latency exceeds a bank
        pass's and two passes write one bank in the same cycle at the boundary.
      - medium
      - One issue-to-write latency (L = 14) for every pass type, shorter paths padded. Group orders fixed in the
-       plan.
-     - model/schedule_proof.py, ``workload`` with frame_cycles = 640. The bench can't see bank writes from the
-       ports, so the per-cycle assertion is not in the bench (listed as open).
+       plan. Assertions in the engine check every cycle that each shared stage and bank port serves one item.
+     - model/schedule_proof.py, ``workload`` with frame_cycles = 640, the engine assertions in every bench run
+       (row P2)
    * - R4
      - With 8 taps read from the history macro the filter is 100% busy, and with clk_smp 50 ppm fast the FIFO
        overflows in about 2 ms.
@@ -54,7 +55,7 @@ argument.
        and a write during the reset is recorded but refused.
      - medium
      - The ring side owns the map and sends it all again after either reset, before map_valid is set.
-     - ``resets`` (core reset with ring writes in each cycle of the pulse, then readback)
+     - ``reset_core`` (core reset with ring writes in each cycle of the pulse, then readback)
    * - R7
      - A spine at mid-height crosses the four subband macros with nowhere to put repeaters or the subband
        gate.
@@ -85,7 +86,7 @@ argument.
        would not send the map again.
      - medium
      - The minimum length of every reset is 80 ns, eight clk_ring cycles.
-     - ``resets`` (core reset at minimum length between clk_ring edges, then readback)
+     - ``reset_core`` (core reset at minimum length between clk_ring edges, then readback)
    * - S4
      - Samples left out of time order, and the folding block's interface has nothing to reorder them by.
      - high
@@ -103,7 +104,7 @@ argument.
      - The map resend after a reset occupies the ring handshake, so back-to-back chirp writes could be lost.
      - medium
      - Ring requests go ahead of the resend, with a one-entry holding register ahead of the handshake.
-     - ``resets`` (chirp writes starting at each cycle of the resend, then readback)
+     - ``reset_core`` (chirp writes starting at each cycle of the resend, then readback)
    * - P1
      - Found in simulation while tracing surviving mutants: a chirp read that the ring side accepts in the ring
        cycle before a core reset reaches the crossing is answered with data 0 and the error bit clear, although
@@ -113,8 +114,14 @@ argument.
        accepts either answer in that window, which the specification does not bound.
      - listed in signoff/pending; no test yet
    * - P2
-     - The bench can't assert one write per bank per cycle from the ports, and the rules keep it out of the DUT.
+     - The bench can't see bank writes from the ports and may not reach into the design, so the assertion of one
+       write per bank per cycle can't stand in the bench.
      - low
-     - The engine has one write stage fed by one item per cycle at the common latency, so two writes to a bank
-       in a cycle can't be formed. The orders are held by the schedule proof.
-     - model/schedule_proof.py; the per-cycle assertion is listed as not done
+     - The engine has one write stage fed by one item per cycle at the common latency, so a second write to a
+       bank can only come from a stage that two items claim in one cycle. Forward and inverse items reach the
+       twiddle tables, multipliers and rounding at different offsets, and the readout shares the bank read
+       ports. Immediate assertions in the engine check each of these four every cycle out of reset, and are
+       active in every bench run.
+     - every bench run, and ``make engine-assertions``: the workload on the unchanged RTL with no assertion
+       failure, then on copies with a broken schedule (spectral items issued as inverse ones, or a readout of
+       64 beats), where each assertion alone fires

@@ -15,8 +15,9 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_NETLIST ?= $(CHECKS_DIR)/layout.v
 
 .PHONY: checks clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x \
-	reset-x-netlist scan-sim
-checks: clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist scan-sim
+	reset-x-netlist scan-sim engine-assertions
+checks: clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist scan-sim \
+	engine-assertions
 
 # Kit cell models and the layout's netlist
 $(CHECKS_DIR)/cells.v: scripts/cell_models.py
@@ -61,6 +62,12 @@ clock-off-netlist: $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/layout.v
 		> $(CHECKS_DIR)/clock_off_netlist.log 2>&1; \
 	status=$$?; $(PYTHON) scripts/clock_off_share.py $(CHECKS_DIR)/clock_off_netlist.log \
 		--figure transform_clock_off_netlist_pct && test $$status -eq 0
+
+# Engine assertions: quiet on the RTL, and each fires on a broken schedule
+engine-assertions: $(CHECKS_DIR)/cells.v
+	$(PYTHON) scripts/engine_assertions.py --design $(DESIGN_JSON) --sim "$(SIM_RUN)" --top-option=$(SIM_TOP_OPTION) \
+		--fail-pattern '$(SIM_ASSERT_PATTERN)' --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) \
+		--work $(CHECKS_DIR)/engine_assertions
 
 # Four-state resets from an unknown start, on the RTL and on the layout's netlist
 reset-x: $(CHECKS_DIR)/cells.v

@@ -6,8 +6,8 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci model-check function-check early-check
 
-ci: model-check function-check place check equiv early-check
-	@echo "ci: model, function, flow, floorplan, equivalence and early checks passed"
+ci: model-check function-check engine-assertions place check equiv early-check
+	@echo "ci: model, function, engine assertion, flow, floorplan, equivalence and early checks passed"
 
 model-check:
 	$(PYTHON) -m pytest -q model

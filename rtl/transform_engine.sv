@@ -557,6 +557,27 @@ module transform_engine (
     bank_write_upper <= tag_step[13] == 4'd9;
   end
 
+  // One item per shared stage and bank port
+  // Forward and inverse items reach the twiddle tables, multipliers and rounding at different offsets, and a
+  // second claimant would take the stage, so its item would write a bank with another item's data. A check
+  // fails only on a known collision out of reset, because the stage registers are unknown until reset acts.
+  logic twiddle_collision;
+  logic multiplier_collision;
+  logic rounding_collision;
+  logic bank_read_collision;
+
+  assign twiddle_collision = twiddle_from_inverse && tag_valid[4] && is_forward(tag_step[4]);
+  assign multiplier_collision = multiply_inverse && tag_valid[7] && is_forward(tag_step[7]);
+  assign rounding_collision = round_inverse && tag_valid[9] && is_forward(tag_step[9]);
+  assign bank_read_collision = readout_active && sequencing && next_step != 4'd0;
+
+  always_ff @(posedge clk) begin
+    twiddle_one_item: assert (!(rst === 1'b0 && twiddle_collision === 1'b1));
+    multiplier_one_item: assert (!(rst === 1'b0 && multiplier_collision === 1'b1));
+    rounding_one_item: assert (!(rst === 1'b0 && rounding_collision === 1'b1));
+    bank_read_one_item: assert (!(rst === 1'b0 && bank_read_collision === 1'b1));
+  end
+
   // Working banks
   logic [63:0] write_mask;
 
