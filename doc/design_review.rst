@@ -110,9 +110,14 @@ argument.
        cycle before a core reset reaches the crossing is answered with data 0 and the error bit clear, although
        the RAM still held the phase.
      - low
-     - Open. The reply should carry the error bit when the crossing is reset with a read in flight. The bench
-       accepts either answer in that window, which the specification does not bound.
-     - listed in signoff/pending; no test yet
+     - Closed by specification. The same reset clears the table, so 0 is the phase's value after the reset,
+       and the interface now bounds the window (reads starting from 10 clk_ring cycles before the fall to 4
+       after it). A late error bit is not possible because the reply's header leaves the node before the
+       crossing's answer is due (the answer may take 10 of the 11 cycles after the address byte).
+     - ``reset_core`` (a chirp read starting at each of 16 cycles around a minimum core reset, with refused,
+       answered and cut outcomes all required, then a readback of witness phases that the resets must have
+       cleared), and the ring agent's check of every chirp reply against the window in all runs. Narrowed to
+       start at the fall, the check fails three reads of that sweep.
    * - P2
      - The bench can't see bank writes from the ports and may not reach into the design, so the assertion of one
        write per bank per cycle can't stand in the bench.
@@ -125,3 +130,46 @@ argument.
      - every bench run, and ``make engine-assertions``: the workload on the unchanged RTL with no assertion
        failure, then on copies with a broken schedule (spectral items issued as inverse ones, or a readout of
        64 beats), where each assertion alone fires
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic with its default seed. The
+benches catch 27 and 15 of them (bars 26 and 14). Each survivor was traced by hand, and the table gives what
+it changes and why no run sees it. The figures and numbers are from the function check of the bench with the
+chirp read sweep (``signoff run --only lock,design,bench,coverage,mutants``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Why no run fails
+   * - 8
+     - dft8: bit 2 of a rounded sum inverted at the saturation compare
+     - Seen only when a DFT output lies within 4 of the saturation threshold. No case drives an output into
+       that band, so this one is a weakness of the stimulus and stays open.
+   * - 20
+     - output gate: scan enable inverted
+     - The output gate stays on, so only power changes.
+   * - 29
+     - scheduler: output window reset to 8 instead of 0
+     - The output gate stays on for 8 more cycles after a reset, so only power changes.
+   * - 91
+     - ring crossing: a word may be taken in the cycle after a take
+     - The request toggle has already been copied in that cycle, so the take condition is false anyway.
+   * - 96
+     - register map: chirp requests allowed while the crossing is in reset
+     - map_valid falls within a cycle of the crossing reset at the ring side, so only requests inside the
+       window that the interface leaves free (row P1) change.
+   * - 102
+     - spectral unit: a phase load may override the clear address of phase RAM 0
+     - No phase load can happen during the 256 cycles of the clear, since the engine starts no frame until the
+       map has been sent again.
+   * - 107
+     - spectral unit: bit 2 of the clear address inverted
+     - The clear still visits all 256 words and ends after 256 cycles (checked by enumeration).
+   * - 109
+     - polyphase filter: history read enable stuck at 1
+     - The extra reads are not used by any output, so only power changes.

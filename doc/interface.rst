@@ -368,6 +368,12 @@ Requests that meet
      - The sample is lost, STATUS.overflow is set, and the stream restarts at the next sample written.
    * - Sample FIFO empty
      - The filter waits. No output is affected at a rate up to 1% above a quarter of clk_core.
+   * - Chirp read and a core reset
+     - A read whose message starts from 10 clk_ring cycles before ``rst_core_n`` falls to 4 cycles after it
+       returns the phase held before the reset, or fails with the error bit, or returns 0 with the error bit
+       clear. The last happens when the reset stops the access in the crossing before the phase returns, and
+       0 is the table's value after the reset. Chirp requests that start 5 or more cycles after the fall fail
+       with the error bit.
 
 Resets
 ------
@@ -384,8 +390,9 @@ running. Each takes effect alone as follows.
    * - ``rst_core_n``
      - Clears the core and the chirp table. The register copies return to 0 and map_valid and sync_error are
        cleared. The sample FIFO is emptied and refuses samples until the core is out of reset. Ring requests to the
-       chirp table fail with the error bit until map_valid is set again. After release, the ring side sends the whole map again, and the stream is searched
-       for once map_valid and CONTROL.enable are set.
+       chirp table fail with the error bit from 5 clk_ring cycles after the pin falls until map_valid is set
+       again. After release, the ring side sends the whole map again, and the stream is searched for once
+       map_valid and CONTROL.enable are set.
    * - ``rst_smp_n``
      - Clears the sample side and STATUS.overflow, empties the sample FIFO and restarts the stream. The core
        and the register map keep their state.

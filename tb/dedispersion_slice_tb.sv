@@ -1278,6 +1278,8 @@ module dedispersion_slice_tb;
     logic [3:0] status;
     int release_cycle;
     int resend_cycles;
+    int read_outcomes [3];
+    int outcome;
     load_case(case_name);
     check_restart_prefix();
     power_up();
@@ -1349,6 +1351,59 @@ module dedispersion_slice_tb;
     // The same after a ring reset, where map_valid stays set and no write may fail
     for (int offset = 0; offset < 7; offset++)
       writes_across_resend(offset, resend_cycles, 1'b0);
+
+    // A chirp read met by a minimum core reset, from 3 cycles after the fall to 12 before it
+    read_outcomes = '{0, 0, 0};
+    for (int offset = -3; offset <= 12; offset++) begin
+      logic [15:0] address;
+      logic [15:0] phase;
+      address = 16'h0a00 + 16'(offset + 3);
+      phase = 16'h5a00 + 16'(offset + 3);
+      ring.write(16'h0b00 + 16'(8 * (offset + 3)), 32'h0000_6b00 + 32'(offset + 3));
+      ring.write(address, {16'h0, phase});
+      ring.wait_idle();
+      @(posedge clk_ring);
+      fork
+        begin
+          if (offset >= 0)
+            repeat (offset)
+              @(posedge clk_ring);
+          core_reset(80.0, 1'b0);
+        end
+        begin
+          if (offset < 0)
+            repeat (-offset)
+              @(posedge clk_ring);
+          ring.send_message(ring.request(1, 0, address, 32'h0), id);
+        end
+      join
+      ring.wait_reply(id);
+      if (ring.reply_error[id])
+        outcome = 0;
+      else if (ring.reply_data[id] == {16'h0, phase})
+        outcome = 1;
+      else if (ring.reply_data[id] == 32'h0)
+        outcome = 2;
+      else
+        outcome = -1;
+      if (outcome >= 0)
+        read_outcomes[outcome]++;
+      note($sformatf("chirp read starting %0d cycles before a core reset: %s", offset,
+                     (outcome == 0) ? "refused" : (outcome == 1) ? "answered" : (outcome == 2) ? "cut to 0" : "other"));
+      wait_map_valid();
+    end
+    note($sformatf("chirp reads met by a core reset: %0d refused, %0d answered, %0d cut to 0", read_outcomes[0],
+                   read_outcomes[1], read_outcomes[2]));
+    if (read_outcomes[0] == 0 || read_outcomes[1] == 0 || read_outcomes[2] == 0)
+      fail("the reads met by a core reset did not reach refused, answered and cut outcomes");
+
+    // Witness phases, one a word, written ahead of each read and never the last access before a reset
+    for (int k = 0; k < 15; k++) begin
+      ring.read(16'h0b00 + 16'(8 * k), data, error);
+      if (error || data !== 32'h0)
+        fail($sformatf("CHIRP 0x%03h reads 0x%08h (error %b) after a core reset, 0 expected", 16'h0b00 + 16'(8 * k),
+                       data, error));
+    end
 
     // Back to the case's setting from a clean core
     core_reset(80.0, 1'b0);

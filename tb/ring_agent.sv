@@ -15,6 +15,10 @@ module ring_agent (
   localparam int MAX_MESSAGES = 65536;
   localparam int FIRST_CYCLE = 100;
 
+  // Chirp reads that start this many clk_ring cycles before to after a core reset falls may read 0
+  localparam int CUT_BEFORE = 10;
+  localparam int CUT_AFTER = 5;
+
   localparam int KIND_WRITE = 0;
   localparam int KIND_READ = 1;
   localparam int KIND_WRITE_DONE = 2;
@@ -42,6 +46,11 @@ module ring_agent (
   logic [15:0] chirp_value [0:2047];
   logic [15:0] chirp_other [0:2047][0:2];
   int          chirp_others [0:2047];
+
+  // The chirp model when the last core reset fell, for reads that started before it
+  logic [15:0] fall_value [0:2047];
+  logic [15:0] fall_other [0:2047][0:2];
+  int          fall_others [0:2047];
 
   // Values of the latest writes queued, for background writes that change nothing
   logic        queued_control;
@@ -365,6 +374,25 @@ module ring_agent (
     return 1'b0;
   endfunction
 
+  // A core reset that reaches the crossing before the phase does cuts the read, which then returns 0
+  function automatic logic cut_by_core_reset(input int start);
+    return start >= core_fall_cycle - CUT_BEFORE && start < core_fall_cycle + CUT_AFTER;
+  endfunction
+
+  // A read that started before the last core reset fell returns the phase of that time, or 0 if cut
+  function automatic logic chirp_read_allowed(input int start, input int index, input logic [15:0] data);
+    if (start >= core_fall_cycle + CUT_AFTER)
+      return chirp_allowed(index, data);
+    if (data == 16'h0 && cut_by_core_reset(start))
+      return 1'b1;
+    if (data == fall_value[index] || fall_others[index] > 3)
+      return 1'b1;
+    for (int a = 0; a < fall_others[index]; a++)
+      if (fall_other[index][a] == data)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // A reset can cut chirp writes that were acknowledged shortly before it
   task automatic note_cut_writes(input int since, input logic cleared);
     for (int r = 0; r < 16; r++) begin
@@ -435,7 +463,7 @@ module ring_agent (
 
     // Requests for this slice
     out_expect[0][7:6] = (kind == KIND_WRITE) ? 2'd2 : 2'd3;
-    chirp_inside = (start >= core_fall_cycle + 5) && (core_low || cycle <= core_rise_cycle + 2);
+    chirp_inside = (start >= core_fall_cycle + CUT_AFTER) && (core_low || cycle <= core_rise_cycle + 2);
     chirp_clean = map_valid_known && !core_low;
     error_care = 1'b1;
     case (area)
@@ -557,6 +585,9 @@ module ring_agent (
     if (!rst_core_n && !core_low) begin
       core_low = 1'b1;
       core_fall_cycle = cycle;
+      fall_value = chirp_value;
+      fall_other = chirp_other;
+      fall_others = chirp_others;
       if (trace)
         $display("%0.1f ring: core reset falls at cycle %0d", $realtime, cycle);
       map_valid_known = 1'b0;
@@ -658,7 +689,8 @@ module ring_agent (
         reply_state[out_id] = REPLY_DONE;
         if (out_read_check) begin
           if (((out_collected ^ out_read_value) & out_read_mask) != 0 &&
-              !(out_read_chirp && out_collected[31:16] == 16'h0 && chirp_allowed(out_chirp_index, out_collected[15:0])))
+              !(out_read_chirp && out_collected[31:16] == 16'h0 &&
+                chirp_read_allowed(out_start, out_chirp_index, out_collected[15:0])))
             fail($sformatf("message %0d read 0x%08h, expected 0x%08h (mask 0x%08h)",
                            out_id, out_collected, out_read_value, out_read_mask));
           if (out_chirp_pending) begin
