@@ -9,7 +9,6 @@ BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PIN_ORDER_FILE ?= doc/pin_order.csv
 PYTHON ?= python3
-OPENROAD ?= openroad
 PYTHON_EXE ?= $(PYTHON)
 LAYOUT_PICTURE ?= doc/layout.png
 
@@ -118,13 +117,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/final.def --platform $(PLATFORM_DIR) \
 		--macros $(MACRO_NAMES) --output $@ > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
 
-$(BUILD)/picture.stamp: $(BUILD)/final.odb flow/picture.tcl FORCE
-	$(call content_stamp,$(OPENROAD) $(PLATFORM_DIR))
+$(BUILD)/picture.stamp: $(BUILD)/final.gds scripts/layout_picture.py FORCE
+	$(call content_stamp,$(PYTHON_EXE))
 
 $(LAYOUT_PICTURE): $(BUILD)/picture.stamp
-	LAYOUT_DEF=$(BUILD)/final.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1 \
-		|| { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $@ \
+		> $(LOG_DIR)/6_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
 
 # Floorplan, scan and constraint checks on the placed design
 check: $(BUILD)/2_place.odb
