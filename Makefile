@@ -15,6 +15,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
 FUNC_SDC := constraints/func.sdc
+SCAN_SDC := constraints/scan_shift.sdc
 
 RESULTS_DIR := $(BUILD)
 REPORTS_DIR := $(BUILD)/reports

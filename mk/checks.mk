@@ -15,9 +15,9 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_NETLIST ?= $(CHECKS_DIR)/layout.v
 
 .PHONY: checks clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x \
-	reset-x-netlist scan-sim engine-assertions
+	reset-x-netlist scan-sim engine-assertions shift-hold-proof
 checks: clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist scan-sim \
-	engine-assertions
+	engine-assertions shift-hold-proof
 
 # Kit cell models and the layout's netlist
 $(CHECKS_DIR)/cells.v: scripts/cell_models.py
@@ -68,6 +68,10 @@ engine-assertions: $(CHECKS_DIR)/cells.v
 	$(PYTHON) scripts/engine_assertions.py --design $(DESIGN_JSON) --sim "$(SIM_RUN)" --top-option=$(SIM_TOP_OPTION) \
 		--fail-pattern '$(SIM_ASSERT_PATTERN)' --models $(CHECKS_DIR)/cells.v $(MACRO_MODELS) \
 		--work $(CHECKS_DIR)/engine_assertions
+
+# The shift mode's hold false path reaches only scan flops' D pins, which shift never captures
+shift-hold-proof: $(SCAN_NETLIST)
+	$(PYTHON) scripts/shift_hold_proof.py --netlist $(SCAN_NETLIST) --sdc $(SCAN_SDC)
 
 # Four-state resets from an unknown start, on the RTL and on the layout's netlist
 reset-x: $(CHECKS_DIR)/cells.v

@@ -6,8 +6,8 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci model-check function-check early-check
 
-ci: model-check function-check engine-assertions place check equiv early-check
-	@echo "ci: model, function, engine assertion, flow, floorplan, equivalence and early checks passed"
+ci: model-check function-check engine-assertions place check shift-hold-proof equiv early-check
+	@echo "ci: model, function, engine assertion, flow, floorplan, shift hold, equivalence and early checks passed"
 
 model-check:
 	$(PYTHON) -m pytest -q model
