@@ -135,8 +135,8 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic with its default seed. The
-benches catch 27 and 15 of them (bars 26 and 14). Each survivor was traced by hand, and the table gives what
-it changes and why no run sees it. The figures and numbers are from the function check of the bench with the
+benches catch 27 and 15 of them (bars 26 and 14). The check's own proof did not settle the survivors within
+its time, so each was traced by hand, and the table gives what it changes and why no run sees it. The figures and numbers are from the function check of the bench with the
 chirp read sweep (``signoff run --only lock,design,bench,coverage,mutants``).
 
 .. list-table::
@@ -148,8 +148,8 @@ chirp read sweep (``signoff run --only lock,design,bench,coverage,mutants``).
      - Why no run fails
    * - 8
      - dft8: bit 2 of a rounded sum inverted at the saturation compare
-     - Seen only when a DFT output lies within 4 of the saturation threshold. No case drives an output into
-       that band, so this one is a weakness of the stimulus and stays open.
+     - Equivalent. The compare is with 8191 = 2^13 - 1, so only the sign and the bits from 13 up decide it,
+       and bit 2 never changes the result.
    * - 20
      - output gate: scan enable inverted
      - The output gate stays on, so only power changes.
