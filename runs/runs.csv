@@ -6,3 +6,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05_shift_crossings,2026-12-23,final,8.0,0.0,7.7,0,0,16609,shift hold left out at crossing inputs; scan_in padded in the flow; scan_out buffered; sign-off slack and electrical pass
 06_first_signoff_ir,2026-12-24,sign-off,56.7,0.0,2.1,0,0,16650,whole sign-off; IR 4.9/6.0% fixed by denser M5/M7/M8/M9 and a macro grid (2.24%); scan_in and lockup crossing bounded
 07_signoff_pass,2026-12-24,sign-off,56.7,0.0,2.1,0,0,16650,whole sign-off PASS after the scan_in crossing entry was dropped; 28 checks passed
+08_make_signoff,2026-12-24,sign-off,56.7,0.0,2.1,0,0,16650,make signoff from a clean build after the engine assertions; SIGNOFF PASS with 29 checks and every figure as in run 07
