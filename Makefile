@@ -28,7 +28,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export SYNTH_REPORT_DIR := $(REPORTS_DIR)
 export RTL_FILES
 
-.PHONY: all synth floorplan global_place scan place cts route final gds picture flow check clean FORCE
+.PHONY: all synth floorplan global_place scan place cts route eco final gds picture flow check clean FORCE
 all: flow
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -36,7 +36,8 @@ global_place: $(BUILD)/2_1_global_place.odb
 scan: $(BUILD)/2_2_scan_stitch.odb
 place: $(BUILD)/2_place.odb
 cts: $(BUILD)/3_cts.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/4_route.odb
+eco: $(BUILD)/final.odb
 final: $(REPORTS_DIR)/final_timing.rpt
 gds: $(BUILD)/final.gds
 picture: $(LAYOUT_PICTURE)
@@ -100,8 +101,15 @@ $(BUILD)/3_cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/route.stamp: $(BUILD)/3_cts.odb $(FUNC_SDC) flow/route.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
 	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
 
-$(BUILD)/final.odb: $(BUILD)/route.stamp
+$(BUILD)/4_route.odb: $(BUILD)/route.stamp
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/4_route.log flow/route.tcl
+
+# Hold ECO on the routed design
+$(BUILD)/eco.stamp: $(BUILD)/4_route.odb $(FUNC_SDC) flow/eco.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+
+$(BUILD)/final.odb: $(BUILD)/eco.stamp
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/5_eco.log flow/eco.tcl
 
 $(BUILD)/final.stamp: $(BUILD)/final.odb $(FUNC_SDC) flow/final_report.tcl flow/clock_latency.tcl \
 		$(LAYOUT_SCRIPTS) tools/tools.mk FORCE

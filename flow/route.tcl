@@ -15,21 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 source_hook route
 
-proc worst_slack {side} {
-    with_output_to_variable text { report_worst_slack -$side -digits 1 }
-    if {![regexp {worst slack \w+ ([-\d.]+)} $text -> slack]} { error "no worst slack in: $text" }
-    return $slack
-}
-
 # Global route; an overflow stops the stage here
-proc check_overflow {file} {
-    if {![file exists $file]} return
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set count [regexp -all {violation type:} $text]
-    if {$count} { error "global route leaves $count congested gcells, see $file" }
-}
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 file delete -force $reports/4_global_route_congestion.rpt
 global_route -congestion_report_file $reports/4_global_route_congestion.rpt -congestion_iterations 100 -verbose
@@ -67,7 +53,6 @@ global_connect
 check_placement -verbose
 
 # The database and DEF go out before any extraction
-write_db $results/final.odb
-write_def $results/final.def
+write_checkpoint_files 4_route
 
 detailed_route -check_only -output_drc $reports/4_route_drc_final.rpt

@@ -66,6 +66,21 @@ proc write_checkpoint_files {name} {
     write_def $results/$name.def
 }
 
+proc worst_slack {side} {
+    with_output_to_variable text { report_worst_slack -$side -digits 1 }
+    if {![regexp {worst slack \w+ ([-\d.]+)} $text -> slack]} { error "no worst slack in: $text" }
+    return $slack
+}
+
+proc check_overflow {file} {
+    if {![file exists $file]} return
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set count [regexp -all {violation type:} $text]
+    if {$count} { error "global route leaves $count congested gcells, see $file" }
+}
+
 # Floorplan
 set core_utilization 0.53
 set core_aspect 2.0
