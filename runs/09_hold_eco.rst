@@ -46,4 +46,5 @@ The whole sign-off on this layout passed with 28 checks, ``--record`` writing th
 ``runs/signoff.csv`` so its record check was not compared in this run. ``make checks`` passed on the same
 layout. The repair's buffer count is far above the number of endpoints, and where each buffer went was
 counted (mostly the SI inputs of the filter, engine and DFT registers, and the capture flops' D inputs) but
-not traced further. ``make signoff`` was not repeated from a clean build with this stage.
+not traced further. ``make signoff`` then ran from a clean build with this stage (run 10), passed with 29
+checks, and its record check matched all 17 figures of this run.
