@@ -81,3 +81,8 @@ max = 640
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12000
+
+# Outline at RTL freeze: 53% starting utilization at 2:1 gives a die of 249.48 x 126.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 31660
