@@ -78,9 +78,18 @@ The history macro gives one word of two samples per cycle, so 7 taps of a branch
 vector) come from it, and the newest TAPS - 7 taps are held in registers with their own multipliers. The filter
 is then busy 28 of every 32 cycles at the nominal rate, whatever TAPS is.
 
-TAPS was set after the first synthesis, to the value that brings the cell count nearest to the planned 52,000.
-The counts below are standard cells in the synthesized netlist (slow corner, registers kept, macros and
-scan swap not included), from the trial synthesis of the RTL as first committed.
+Size
+~~~~
+
+The requirements put the slice at about 52,000 instances. That figure was an estimate made before the RTL, and
+TAPS (4 to 12) was to be set after a trial synthesis to the value that brings the cell count nearest to it.
+The register taps cost less than expected, so even 12 taps stay under the estimate, and TAPS is 12, the largest
+accepted value. The slice is therefore 48,027 synthesized cells and 12 macros, not 52,000, and no logic was
+added to make up the difference.
+
+The counts below are standard cells in the synthesized netlist (slow corner, registers kept, macros and scan
+swap not included). The trial ran on the RTL as first committed. The last column is the frozen RTL (commit
+3bec32d), whose rewrite of the copy and chirp-lane updates is the only change to the logic since the trial.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +100,64 @@ scan swap not included), from the trial synthesis of the RTL as first committed.
      - 10
      - 11
      - 12
+     - 12, frozen RTL
    * - cells
      - 45,625
      - 45,721
      - 46,354
      - 46,877
      - 48,622
+     - 48,027
 
-The register taps cost less than expected, so even 12 taps stay under 52,000, and TAPS is 12.
+The layout adds the clock tree, port and scan enable buffers, repair buffers, taps and fill. The table counts
+the instances of the signed-off layout of run 10 (``make signoff`` at commit a3ecdde). ``make
+instance-classes`` sorts them from their names in the final DEF, with one rule for each part, and stops on
+any instance that fits no rule. The hold buffers of the ECO are those that the routed DEF does not hold yet.
+Fill is counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 64 16
+
+   * - Class
+     - Parts (instance names)
+     - Instances
+   * - logic
+     - synthesized gates (``_<n>_``) 38,159, gates rebuilt by setup repair (``remap<n>``) 1,006, tie cells
+       166, scan output gates 8
+     - 39,339
+   * - registers
+     - scan flops 8,856 (the four gate enable flops among them), lockup latches 6
+     - 8,862
+   * - clock tree
+     - clock muxes 6, regional gates 4, trunk buffers (``clock_spine``, ``clock_branch_*``,
+       ``clock_ungated``) 6, tree builder buffers (``clkbuf_*``) 360, macro clock buffers 13, delay cells 41,
+       clock pin buffers 4
+     - 434
+   * - port and scan enable buffers
+     - port buffers 55, scan enable tree 234
+     - 289
+   * - repair buffers
+     - setup repair (``rebuffer<n>``) 2,299, slew and capacitance repair (``load_slew<n>``) 44, hold repair at
+       the tree and global route (``hold<n>``) 1,697, hold repair in the ECO 433
+     - 4,473
+   * - standard cells
+     - the five classes above
+     - 53,397
+   * - taps and end caps
+     - taps 1,103, end caps 5,342
+     - 6,445
+   * - macros
+     - SRAM macros
+     - 12
+   * - all but fill
+     -
+     - 59,854
+   * - fill
+     - counted apart
+     - 414,382
+
+The 53,397 standard cells are the figure that sign-off reads as placed cells.
 
 Memories
 --------
