@@ -1,0 +1,519 @@
+Integration notes
+=================
+
+The dedispersion slice is a flat hard block in ASAP7, placed sixteen times on the pulsar back-end chip. It
+takes samples from the digitizer interface on its west edge, hands dedispersed subband samples to the folding
+block on its east edge, and is programmed and scanned through pins on its north edge. Its core clock enters at
+the middle of the south edge. These notes give the chip team what it needs to place, clock, power and time the
+block. What the ports and registers mean is in the interface specification (Interface of the dedispersion
+slice), and how the block is built is in the design plan (Dedispersion slice: design plan).
+
+Every measured figure below comes from run 10, the ``make signoff`` run at commit a3ecdde that ended in SIGNOFF
+PASS. Each figure stands once, in a table, so that the tables can be brought up to date after the final run.
+Limits and budgets are the specification's and do not change with a run.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline (run 10)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 249.48 x 126.90 um (31,659 um2)
+   * - core
+     - 245.16 x 122.58 um, inset 2.16 um from every die edge
+   * - signal pins
+     - 225, on M4 (west and east) and M5 (north and south), 0.576 um apart
+   * - supply pins
+     - VDD and VSS, 20 M9 straps each (see Power)
+
+Every pin sits on the die edge that faces its neighbour. Within an edge the pins keep the order below, with
+each bus from bit 0 upwards. The position of every pin is listed in ``doc/pin_order.csv``, which the pin
+placement script writes at ``make floorplan``.
+
+.. list-table:: Pin order by edge
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Neighbour
+     - Pins in order
+   * - west
+     - digitizer interface
+     - from south to north: ``rst_smp_n``, ``clk_smp``, ``smp_sync``, ``smp_valid``, ``smp_data[0:23]``
+   * - east
+     - folding block
+     - from south to north: ``out_valid``, ``out_subband[0:2]``, ``out_frame[0:15]``, ``out_offset[0:7]``,
+       ``out_data[0:127]``
+   * - north
+     - previous and next slice on the register ring, and the chip's test access
+     - from west to east: ``clk_ring``, ``rst_ring_n``, ``ring_in_valid``, ``ring_in_data[0:7]``,
+       ``ring_out_valid``, ``ring_out_data[0:7]``, ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``
+   * - south
+     - chip clock unit and core reset
+     - from west to east: ``rst_core_n``, ``clk_core``
+
+The ring enters on ``ring_in_*`` from the previous slice and leaves on ``ring_out_*`` for the next one.
+
+Timing at the ports
+-------------------
+
+Every port budget counts from the mean clock arrival at the block's own registers, except on the west edge.
+There ``clk_smp`` is forwarded with the samples, so their window is given against the ``clk_smp`` pin itself.
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to drive 5 fF. Setup uncertainty
+is 3% of the period and hold uncertainty 8 ps. Slacks are the worst over the SS, TT and FF corners, with
+extracted parasitics and 5% OCV.
+
+.. list-table:: Functional mode, budgets and slacks (slacks from run 10)
+   :header-rows: 1
+   :widths: 22 24 18 18 18
+
+   * - Ports
+     - Clock and reference
+     - Delay, min to max
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - ``smp_data``, ``smp_valid``, ``smp_sync`` (in)
+     - ``clk_smp``, at the pin
+     - 0.2 to 1.56 ns
+     - 2,129.2 (SS)
+     - 134.3 (SS)
+   * - ``out_*`` (out)
+     - ``clk_core``, mean arrival
+     - 0 to 440 ps
+     - 230.2 (SS)
+     - 44.0 (FF)
+   * - ``ring_in_*`` (in)
+     - ``clk_ring``, mean arrival
+     - 0 to 5 ns
+     - 4,078.6 (SS)
+     - 19.0 (FF)
+   * - ``ring_out_*`` (out)
+     - ``clk_ring``, mean arrival
+     - 0 to 5 ns
+     - 4,538.9 (SS)
+     - 50.0 (FF)
+   * - ``scan_in`` (in)
+     - none, one core period to the first flop
+     - static in this mode
+     - 737.5 (SS)
+     - not timed
+   * - ``rst_core_n``, ``rst_smp_n``, ``rst_ring_n`` (in)
+     - none, one period of the own domain to the synchronizer
+     - asynchronous
+     - 880.4 (SS, ``rst_core_n``)
+     - not timed
+
+In scan shift every timed port is budgeted at half the shift period against the mean arrival of ``clk_scan``.
+
+.. list-table:: Scan shift, budgets and slacks (slacks from run 10)
+   :header-rows: 1
+   :widths: 22 24 18 18 18
+
+   * - Ports
+     - Clock and reference
+     - Delay, min to max
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - ``scan_in`` (in)
+     - ``clk_scan``, mean arrival
+     - 0 to 5 ns
+     - 4,403.3 (SS)
+     - 10.6 (FF)
+   * - ``scan_out`` (out)
+     - ``clk_scan``, mean arrival
+     - 0 to 5 ns
+     - 4,307.2 (SS)
+     - 60.9 (FF)
+   * - ``smp_*`` (in)
+     - ``clk_scan``, mean arrival
+     - 0 to 5 ns
+     - 4,294.0 (SS)
+     - 71.8 (FF)
+   * - ``ring_in_*`` (in)
+     - ``clk_scan``, mean arrival
+     - 0 to 5 ns
+     - 4,028.4 (SS)
+     - 41.6 (FF)
+   * - ``out_*`` (out)
+     - ``clk_scan``, mean arrival
+     - 0 to 5 ns
+     - 4,417.9 (SS)
+     - 45.8 (FF)
+   * - ``ring_out_*`` (out)
+     - ``clk_scan``, mean arrival
+     - 0 to 5 ns
+     - 4,587.9 (SS)
+     - 26.7 (FF)
+
+``scan_mode`` and ``scan_en`` are held constant in each mode (0 and 0 in functional mode, 1 and 1 in shift),
+so they have no budget. Their timing around a capture cycle is left to the chip's test timing.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Frame f of subband s leaves on the east edge as one burst of 48 beats of four samples. The beat format, the
+burst order and what the east outputs hold between bursts are given in the interface specification, section
+Output beats. There is no backpressure, so the folding block must take every beat. The latency is defined in
+the section Latency of the same specification, and the folding block's time tags assume its limit.
+
+.. list-table:: Throughput and latency (run 10, testbench run ``test=workload``)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - spacing of bursts of consecutive subbands (``frame_cycles``)
+     - 640 core cycles
+     - 640
+   * - west-to-east latency beyond the programmed delay (``latency_cycles``)
+     - 12,000 core cycles
+     - 7,879
+
+Clocks
+------
+
+Each clock pin drives a buffer placed at the pin. Each functional clock then passes a clock mux, which selects
+``clk_scan`` while ``scan_mode`` is high. ``clk_core`` runs from there along a hand-built trunk in the south
+band to four regional gates and an ungated tree. The ``clk_smp`` and ``clk_ring`` trees carry delay cells that
+bring them to the latency of ``clk_core``, so that the three trees agree in scan shift, where all of them hang
+on ``clk_scan``.
+
+.. list-table:: Clock entry points
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Mode
+   * - ``clk_core``
+     - south edge, middle, M5
+     - 976.5625 ps
+     - functional
+   * - ``clk_smp``
+     - west edge, M4, beside the samples
+     - 3.90625 ns
+     - functional
+   * - ``clk_ring``
+     - north edge, M5
+     - 10 ns
+     - functional
+   * - ``clk_scan``
+     - north edge, M5
+     - 10 ns
+     - scan shift
+
+For chip-level balancing, the insertion delay of each clock is its arrival at the block's registers, taken from
+the clock pin. The mean arrival is the sign-off command's figure, midway between the early and the late
+arrival with derates, and it is the point from which the port budgets count. The earliest and latest arrivals
+come from the per-region clock report (Clock insertion and skew), which takes the latest rising edge at each
+register and macro clock pin without derates and reports ``clk_core`` and ``clk_smp`` only.
+
+.. list-table:: Insertion delay from the clock pin (run 10, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Earliest
+     - Latest
+   * - ``clk_core``
+     - SS
+     - 289.7
+     - 288.8
+     - 324.6
+   * - ``clk_core``
+     - TT
+     - 210.4
+     - 208.6
+     - 236.7
+   * - ``clk_core``
+     - FF
+     - 166.7
+     - 164.4
+     - 188.7
+   * - ``clk_smp``
+     - SS
+     - 297.4
+     - 296.5
+     - 314.2
+   * - ``clk_smp``
+     - TT
+     - 219.0
+     - 219.0
+     - 230.6
+   * - ``clk_smp``
+     - FF
+     - 174.2
+     - 174.6
+     - 183.0
+   * - ``clk_ring``
+     - SS
+     - 315.1
+     -
+     -
+   * - ``clk_ring``
+     - TT
+     - 230.9
+     -
+     -
+   * - ``clk_ring``
+     - FF
+     - 182.0
+     -
+     -
+   * - ``clk_scan`` (scan shift)
+     - SS
+     - 367.7
+     -
+     -
+   * - ``clk_scan`` (scan shift)
+     - TT
+     - 268.4
+     -
+     -
+   * - ``clk_scan`` (scan shift)
+     - FF
+     - 212.9
+     -
+     -
+
+``clk_core`` is the one clock that must be balanced against the folding block, because the east outputs are
+synchronous to it. ``clk_smp`` comes with the samples, so the digitizer interface has to hold the skew between
+``clk_smp`` and the samples at the west pins within the window of the port table, whatever the insertion
+delay. ``clk_ring`` links neighbouring slices. The ring's setup budgets are wide, but its hold margin at
+``ring_in_*`` is small and is lost where this slice's ring clock arrives later than that of the previous
+slice.
+
+Resets
+------
+
+Each of ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` is active low, asynchronous at the pin and taken into
+its domain by a two-flop synchronizer. As the interface specification's section Resets requires, each must be
+held low for at least 80 ns (eight ``clk_ring`` cycles) while all three functional clocks run. The block needs
+no order between them. The testbench asserts all three together at power-up and releases them in a random
+order within 1 ns, and it also runs each reset alone in mid-traffic.
+
+At power-up we expect this order:
+
+#. Start ``clk_core``, ``clk_smp`` and ``clk_ring`` and hold all three resets low for at least 80 ns.
+#. Release the resets.
+#. Wait until STATUS.map_valid reads 1 over the ring, because chirp requests fail until then.
+#. Write DELAY, STEP and the chirp table, then set CONTROL.enable.
+#. Start the sample stream. The slice locks on the first sample with ``smp_sync`` high.
+
+The register map, the effect of each reset alone and the first edge on which each port accepts a transfer are
+given in the interface specification, sections Register map and Resets. The resets need no timing from the
+chip beyond a clean, glitch-free edge, because each pin is read only by its own synchronizer.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains, stitched by location after the first global placement.
+Shift runs on ``clk_scan`` with ``scan_mode`` and ``scan_en`` high. A chain that passes from one clock tree to
+another has a lockup latch there, which adds no shift cycle. Each scan flop shifts SI to its inverted output,
+so a chain of an odd length delivers on ``scan_out`` the complement of what entered on ``scan_in``.
+``scan_out`` is gated by ``scan_mode`` and stays low in functional mode. ``make scan-sim`` shifts a pattern
+through every chain of the layout's netlist and compares what comes out.
+
+.. list-table:: Scan chains (run 10)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clock trees, from ``scan_in``
+   * - 0
+     - 1,107
+     - 1
+     - ``clk_smp``, polyphase
+   * - 1
+     - 1,107
+     - 0
+     - polyphase
+   * - 2
+     - 1,107
+     - 1
+     - polyphase, subband
+   * - 3
+     - 1,107
+     - 1
+     - subband, transform
+   * - 4
+     - 1,107
+     - 0
+     - transform
+   * - 5
+     - 1,107
+     - 0
+     - transform
+   * - 6
+     - 1,107
+     - 2
+     - transform, output, ungated ``clk_core``
+   * - 7
+     - 1,107
+     - 1
+     - ungated ``clk_core``, ``clk_ring``
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The order of the flops in each chain is listed in
+``build/dedispersion_slice/scan_chains.txt``, which the scan stitch writes. Only shift is constrained and
+signed off. Capture (``scan_mode`` high, ``scan_en`` low) has no mode of its own in the block's constraints,
+so its timing is left to the chip's test timing.
+
+Power
+-----
+
+The block has no power switch and one supply pair. The grid has M1 and M2 rails on the rows, straps on M5 to
+M9, and finer M5 straps over the macros, whose supply pins are on M4. Signals use M2 to M7. The M9 straps are
+the block's supply pins, and the chip grid connects to them from above.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - east-west, on the row edges
+     - 0.018
+     - 0.54
+   * - M5
+     - north-south
+     - 0.12
+     - 2.7 (1.08 over the macros)
+   * - M6
+     - east-west
+     - 0.288
+     - 5.4
+   * - M7
+     - north-south
+     - 0.544
+     - 10.8
+   * - M8
+     - east-west
+     - 2.0
+     - 12.5
+   * - M9
+     - north-south, the supply pins
+     - 2.0
+     - 12.5
+
+The static drop was analysed with ideal supplies at the points where we assume the chip's bumps feed the
+block. Each rail has a bump every 50 um in both directions, the VSS bumps offset by 25 um from the VDD bumps,
+and each 16 um pad feeds its rail at the M9 straps under it. On this die that makes 15 VDD pads with 75 feed
+points and 10 VSS pads with 50 feed points, listed in ``signoff/dedispersion_slice.power.toml``
+(written by ``scripts/ir_sources.py`` from the routed DEF).
+
+The specification limits the static drop to 2.5% per rail. In the chip the drops of the chip grid and of the
+block add, so the limit is shared between the levels. The block uses the share in the table, and the chip grid
+must keep its own drop between the bumps and these feed points within the rest. A chip grid that cannot feed
+the block at these points must give us its own feed points, and the block's drop must then be analysed again.
+
+.. list-table:: Static drop and power (run 10, 0.7 V, TT, testbench run ``test=workload``)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 2.5% used by the block
+     - Left for the chip grid
+     - Place
+   * - VDD
+     - 12.3 mV
+     - 1.75%
+     - 0.75%
+     - tap history macro (``u_pfb/u_history/u_macro``)
+   * - VSS
+     - 15.7 mV
+     - 2.24%
+     - 0.26%
+     - sample FIFO macro (``u_fifo/u_ram/u_macro``)
+
+.. list-table:: Power (run 10)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - total power
+     - 80.8 mW
+   * - of which SRAM macros
+     - 63.0 mW
+
+SRAM macros and estimates
+-------------------------
+
+The block holds twelve SRAM macros of four types. All four have typical-only timing views, which serve every
+corner, and the constraints give their cells twice the standard derate (10% early and late) for it. Their power
+is the specification's figure at an access every cycle, which is meant for the drop only.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Role
+     - Power for the drop (mW each)
+   * - fakeram_256x128
+     - 4
+     - subband buffer
+     - 3.0
+   * - fakeram_256x64
+     - 2
+     - chirp phases
+     - 2.0
+   * - fakeregfile_64x64
+     - 5
+     - tap history and working banks
+     - 1.2
+   * - fakeregfile_32x46
+     - 1
+     - sample FIFO
+     - 0.6
+
+Every path that starts or ends at a macro, the power and the static drop are therefore estimates. Note that
+both worst drops sit at macros. ASAP7 also has one set of RC rules for the slow and the fast corner, so the fast corner's hold slacks come from
+the same wire parasitics as the slow corner's.
+
+What a chip-level timing run must check again
+---------------------------------------------
+
+The block was signed off with its neighbours modelled by the port budgets. A chip-level run has the real
+neighbours, and it must check again the following:
+
+* Hold at every port with the real clock arrivals on both sides. The block's hold margins at the ports are in
+  the port tables. The thinnest are at ``ring_in_*`` and ``out_*`` in functional mode and at ``scan_in`` in
+  shift, each against a minimum delay of 0 at the mean clock arrival.
+* The east outputs with their real load. The block was timed with 5 fF on each output, while the folding block
+  is two slices away, so the chip must buffer those nets and fit the wire into the 440 ps budget.
+* The crossings. Samples cross from ``clk_smp`` to ``clk_core`` in the sample FIFO (Gray pointers through
+  two-flop synchronizers), and the ring crosses to ``clk_core`` through a toggle handshake with held words.
+  Both are bounded by a ``set_max_delay -ignore_clock_latency`` of one core period with hold cut, as are the
+  status bits that the register map synchronizes. The chip must keep these exceptions from the boundary SDC and
+  must not time the three clocks as related. The crossing inside the sample FIFO macro, which takes both
+  clocks, is not seen by the structural crossing check.
+* Scan shift with the chip's own ``clk_scan`` tree. In shift the three functional trees reach the crossings'
+  synchronizers some tens of ps apart, so the shift constraints leave hold into the crossing inputs out.
+  ``make shift-hold-proof`` shows on the layout's netlist that every pin under that exception is the D pin of a
+  scan flop, which takes SI while ``scan_en`` is high. The chip must keep ``scan_en`` high through every shift.
+* Paths through the SRAM macros, again with real timing views once they exist.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off views into ``build/dedispersion_slice/handoff/`` from the final layout
+that ``make flow`` leaves in ``build/dedispersion_slice/``, and its output lists every file it wrote. To
+rebuild them, run ``make flow`` (or ``make signoff``, which also signs the layout off again) and then ``make
+handoff``. The views are:
+
+* the abstract of the block in LEF, in ``abstract/``,
+* Liberty models of the functional mode at SS, TT and FF, and of scan shift where the target writes them,
+* the final netlist, with and without the physical cells,
+* SPEF of the routed wires at SS, TT and FF,
+* the boundary SDC of the functional and the scan shift mode.
+
+The GDS is ``build/dedispersion_slice/final.gds``, written by ``make flow``. The Liberty models rest on the
+macros' typical-only views, so the caveats of the section above carry over to them.
