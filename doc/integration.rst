@@ -410,7 +410,7 @@ points and 10 VSS pads with 50 feed points, listed in ``signoff/dedispersion_sli
 (written by ``scripts/ir_sources.py`` from the routed DEF).
 
 The specification limits the static drop to 2.5% per rail. In the chip the drops of the chip grid and of the
-block add, so the limit is shared between the levels. The block uses the share in the table, and the chip grid
+block add, so the limit is split between the levels. The block uses the share in the table, and the chip grid
 must keep its own drop between the bumps and these feed points within the rest. A chip grid that cannot feed
 the block at these points must give us its own feed points, and the block's drop must then be analysed again.
 
