@@ -1,0 +1,116 @@
+# Abstract of the block for chip integration: outline, site, edge pins, supply straps and obstructions
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/handoff_libraries.tcl
+set handoff $::env(HANDOFF_DIR)
+set pin_order_file $::env(PIN_ORDER_FILE)
+set abstract $handoff/$design_top.lef
+require_file $results/final.odb
+require_file $pin_order_file
+read_db $results/final.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# Signal pins from the pin order: layer, edge and centre of each
+set stream [open $pin_order_file]
+set pin_order {}
+foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
+    lassign [split $line ,] edge index port layer x y
+    dict set pin_order $port [list $edge $layer $x $y]
+}
+close $stream
+
+# The chip grid joins the block on the M8 and M9 straps. The power grid made pins of the M9 straps only, so
+# the M8 straps are added to the supply pins here, in memory only.
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no supply pin $name" }
+    set bpin [odb::dbBPin_create $bterm]
+    set straps 0
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+            odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+            incr straps
+        }
+    }
+    if {!$straps} { error "no M8 straps on $name" }
+    $bpin setPlacementStatus FIRM
+}
+
+# Every layer in use is closed over the whole block, so integration routes nothing across it
+write_abstract_lef -bloat_occupied_layers $abstract.new
+
+# Our first line and the site, and no obstruction on M8 and M9, where the block has supply straps alone
+set stream [open $abstract.new]
+set text [read $stream]
+close $stream
+file delete $abstract.new
+set text [regsub {^#[^\n]*\n} $text "# Written by make handoff: abstract of $design_top from the final layout\n"]
+set text [regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SITE $site_name ;\n"]
+set text [regsub -all {\n    LAYER M[89] ;(\n     RECT [^\n]*)+} $text ""]
+set stream [open $abstract w]
+puts -nonewline $stream $text
+close $stream
+
+# The abstract read back: outline, site, pins and obstructions as integration will see them
+read_lef $abstract
+set master [[ord::get_db] findMaster $design_top]
+if {$master eq "NULL"} { error "$abstract has no macro $design_top" }
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} { error "abstract size differs from the die" }
+if {[$master getSite] eq "NULL" || [[$master getSite] getName] ne $site_name} { error "abstract has no site $site_name" }
+
+set faults {}
+set signals 0
+foreach mterm [$master getMTerms] {
+    set port [$mterm getName]
+    set layers {}
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend layers [[$box getTechLayer] getName]
+            lappend boxes $box
+        }
+    }
+    set layers [lsort -unique $layers]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        if {$layers ne {M8 M9}} { lappend faults "$port on $layers, not on M8 and M9" }
+        continue
+    }
+    incr signals
+    if {![dict exists $pin_order $port]} { lappend faults "$port is not in the pin order"; continue }
+    lassign [dict get $pin_order $port] edge layer x y
+    if {[llength $boxes] != 1 || $layers ne $layer} { lappend faults "$port on $layers, pin order gives $layer"; continue }
+    set box [lindex $boxes 0]
+    set centre_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set centre_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($centre_x - $x) > 0.0015 || abs($centre_y - $y) > 0.0015} {
+        lappend faults "$port at ($centre_x, $centre_y), pin order gives ($x, $y)"
+    }
+    set on_edge [dict create west [expr {[$box xMin] == 0}] east [expr {[$box xMax] == [$die dx]}] \
+        south [expr {[$box yMin] == 0}] north [expr {[$box yMax] == [$die dy]}]]
+    if {![dict get $on_edge $edge]} { lappend faults "$port is not on the $edge edge" }
+}
+if {$signals != [dict size $pin_order]} { lappend faults "$signals signal pins, the pin order has [dict size $pin_order]" }
+
+set closed {}
+foreach obstruction [$master getObstructions] {
+    set layer [[$obstruction getTechLayer] getName]
+    if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0 && [$obstruction xMax] >= [$die dx] \
+            && [$obstruction yMax] >= [$die dy]} {
+        lappend closed $layer
+    }
+    if {$layer in {M8 M9}} { lappend faults "obstruction on $layer" }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $closed} { lappend faults "$layer is not closed over the block" }
+}
+
+if {[llength $faults]} {
+    file delete $abstract
+    error "abstract faults:\n[join $faults \n]"
+}
+puts "Abstract: $signals signal pins as the pin order gives, supply on M8 and M9, M1 to M7 closed"
