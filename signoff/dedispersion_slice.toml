@@ -73,3 +73,13 @@ reason = "status bits read over the ring; each bit is sticky or changes seldom, 
 scheme = "qualified"
 from = ["u_crossing.ring_value", "u_crossing.core_answer"]
 reason = "words held stable by the sending side until the toggle handshake completes"
+
+# Hand-off abstract, written by make handoff
+
+[[rebuilt]]
+committed = "abstract/dedispersion_slice.lef"
+built = "build/dedispersion_slice/handoff/dedispersion_slice.lef"
+
+[[rebuilt]]
+committed = "abstract/*.lib"
+built = "build/dedispersion_slice/handoff/*.lib"
