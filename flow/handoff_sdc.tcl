@@ -34,6 +34,16 @@ proc plain_reference {words} {
     join $text " "
 }
 
+# A warning here means a constraint that does not apply, so it stops the view
+proc run_sdc {command} {
+    with_output_to_variable report { set result [uplevel #0 $command] }
+    if {$report ne ""} {
+        puts -nonewline $report
+        if {[regexp {\[(WARNING|ERROR)} $report]} { error "the SDC line does not apply cleanly: $command" }
+    }
+    return $result
+}
+
 proc write_commands {text} {
     global references output
     set comments {}
@@ -58,7 +68,7 @@ proc write_commands {text} {
             }
             if {[lindex $comments 0] eq ""} { lappend output "" }
             set comments {}
-            if {[uplevel #0 [list expr [lindex $words 1]]]} {
+            if {[run_sdc [list expr [lindex $words 1]]]} {
                 write_commands [string trim [lindex $words 2]]
             } elseif {[llength $words] == 5} {
                 write_commands [string trim [lindex $words 4]]
@@ -69,7 +79,7 @@ proc write_commands {text} {
         foreach comment $comments { lappend output $comment }
         set comments {}
         if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $words -> name clock]} {
-            set value [uplevel #0 [list at_mean_arrival $clock]]
+            set value [run_sdc [list at_mean_arrival $clock]]
             if {"-reference_pin" ni $value} { error "$clock has no propagated arrival at the registers" }
             uplevel #0 [list set $name $value]
             dict set references $name [plain_reference $value]
@@ -78,10 +88,10 @@ proc write_commands {text} {
         switch -glob -- $words {
             "source *" -
             "set_driving_cell *" {
-                uplevel #0 $words
+                run_sdc $words
             }
             default {
-                uplevel #0 $words
+                run_sdc $words
                 dict for {name value} $references {
                     set words [string map [list "{*}\$$name" $value] $words]
                 }
