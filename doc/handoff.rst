@@ -1,0 +1,148 @@
+Hand-off views
+==============
+
+The slice goes to chip integration as a hard block, sixteen copies of it on the chip. ``make handoff`` writes
+every view of it into ``build/dedispersion_slice/handoff/`` from the final database (``final.odb``), one router
+run and one script for each type of view. The two text views that are small, the LEF abstract and the
+timing models, are also committed in ``abstract/`` as the hand-off abstract. Sign-off's ``rebuilt`` check
+compares them with the views just built, so a layout that changes without a new abstract fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 28 18
+
+   * - View
+     - File
+     - Script
+     - Committed
+   * - layout
+     - ``dedispersion_slice.gds``
+     - copy of ``final.gds`` (``scripts/stream_gds.py``)
+     - no
+   * - abstract
+     - ``dedispersion_slice.lef``
+     - ``flow/handoff_lef.tcl``
+     - ``abstract/``
+   * - timing models
+     - ``dedispersion_slice_MODE_CORNER.lib``, modes ``func`` and ``scan_shift``, corners SS, TT and FF
+     - ``flow/handoff_liberty.tcl``
+     - ``abstract/``
+   * - netlists
+     - ``dedispersion_slice.v``, and ``dedispersion_slice_physical.v`` with taps, fill and supply connections
+     - ``flow/handoff_netlist.tcl``
+     - no
+   * - parasitics
+     - ``dedispersion_slice_CORNER.spef``, corners SS, TT and FF
+     - ``flow/handoff_parasitics.tcl``
+     - no
+   * - constraints
+     - ``dedispersion_slice_MODE.sdc``, modes ``func`` and ``scan_shift``
+     - ``flow/handoff_sdc.tcl``
+     - no
+
+The views carry no dates or paths of the machine, so a second run on the same layout gives the same files. After
+a new layout, ``make abstract`` writes the views and copies the LEF and the models into ``abstract/``, and the
+changed files are committed together with the layout change.
+
+The flow's stamps include the router's command line, thread count included. With a ``THREADS`` other than the
+one that built the layout, make would rebuild the whole layout first. To write the views from the layout at
+hand, name the database as old, for example ``make handoff THREADS=4 -o build/dedispersion_slice/final.odb``.
+On 4 threads the views took 95 s from an empty folder.
+
+Abstract
+--------
+
+The block is 249.48 x 126.90 um on site ``asap7sc7p5t``. Its 225 signal pins stand on the die edge, on M4 at the
+west and east edges and on M5 at the north and south edges, in the order of ``doc/pin_order.csv``. ``VDD`` and
+``VSS`` are pins on the M9 straps (vertical) and the M8 straps (horizontal), both 2 um wide at a 12.5 um pitch,
+where the chip grid joins the block. The power grid gives only the M9 straps a pin in the database, so the
+script adds the M8 straps to the supply pins in memory only, and the database is not changed.
+
+M1 to M7 are obstructed over the whole block, so integration routes nothing across it below M8. M8 and M9 hold
+only the supply straps and have no obstruction. Chip wires may cross the block there, between the straps.
+
+The script reads the written abstract back and stops if the size, the site, a pin's layer, centre or edge, the
+supply layers or the obstructions differ from the above.
+
+Timing models
+-------------
+
+Each model comes from a router run of its own, with the libraries of one corner, the SPEF of the block and the
+mode's boundary SDC. With several corners in one run the fast model would get the slow corner's
+clock-to-output delays and hide hold misses at the top. The boundary SDC has no ``set_driving_cell``, which
+would add the clock port's driver to every arc. The four SRAM types have one typical view, which serves every
+corner.
+
+The clock pins carry the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+The figures below are those of the arcs for a rising edge at 0 ps input slew, from ``make handoff`` on the
+layout of commit f4c0ff7 (run 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS min / max (ps)
+     - TT min / max (ps)
+     - FF min / max (ps)
+   * - ``clk_core``
+     - func
+     - 261.3 / 308.1
+     - 189.9 / 223.9
+     - 149.8 / 177.7
+   * - ``clk_smp``
+     - func
+     - 275.9 / 292.2
+     - 204.6 / 215.6
+     - 163.4 / 172.0
+   * - ``clk_ring``
+     - func
+     - 297.9 / 313.1
+     - 219.8 / 230.1
+     - 173.8 / 182.0
+   * - ``clk_scan``
+     - scan_shift
+     - 306.2 / 390.8
+     - 225.8 / 289.6
+     - 178.3 / 231.7
+
+The model writer leaves out exceptions given with ``-to`` or ``-through``, and says so in its log. The reset
+pins are hit by this. In the models, ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` have ordinary setup and
+hold checks against their domain's clock (at SS, ``rst_core_n`` needs about 244 ps of hold),
+where the SDC bounds them by one period and sets no hold. The chip-level run should give these pins the
+boundary SDC's exceptions. The ``func`` models have no arcs on ``scan_out``, since that mode puts no budget on
+it. The ``scan_shift`` models time it.
+
+Parasitics and netlists
+-----------------------
+
+The SPEF is the router's extraction with the platform's one set of extraction rules (``rcx_patterns.rules``),
+so the SS, TT and FF files are the same, as they are in sign-off. Sign-off extracts its own SPEF from the same
+layout with another extractor, which keeps more coupling capacitances, so the two files differ in size.
+
+``dedispersion_slice.v`` leaves out the taps and fill cells, which have no signal pins, and serves timing and
+simulation. ``dedispersion_slice_physical.v`` has every cell and the ``VDD`` and ``VSS`` connections, for
+physical checks.
+
+Boundary constraints
+--------------------
+
+The SDC of each mode is written from the constraint file that sign-off reads (``constraints/func.sdc`` or
+``constraints/scan_shift.sdc``), with its comments, so every exception keeps its reason. The script runs each
+command in a router run on the final layout and writes it out as plain SDC:
+
+* The branches for the layout flow are taken as sign-off takes them, and their comments are dropped.
+* The sign-off SDC procedures are not sourced. Port budgets that count from the mean clock arrival name the
+  register whose arrival is nearest the mean at SS, TT and FF as ``-reference_pin``. Sign-off picks that
+  register at each corner alone, so its reference may be another register near the mean.
+* ``set_driving_cell`` is left out, since the chip's own drivers take its place. Loads, derates and case
+  analysis stay.
+
+A command that warns in that run (an unknown clock, say) stops the script, so no constraint that fails
+to apply is handed on.
+
+GDS
+---
+
+The GDS is the flow's ``final.gds``, merged with the kit's cell layouts. The platform has no layout for the four
+SRAM types, so they stay as black boxes, and integration merges their layout.
