@@ -1,4 +1,4 @@
-# Floorplan: core from the cell area, macros by query, rows and taps
+# Floorplan: the frozen outline, macros by query, rows and taps
 
 source [file dirname [info script]]/settings.tcl
 read_libraries
@@ -21,14 +21,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# Core at 2:1, snapped to whole rows and sites
-set core_area [expr {($cell_area + $macro_area_um2) / $core_utilization}]
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_aspect * $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-puts [format "Floorplan: cell area %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-    $cell_area $core_width $core_height $rows $sites]
+# Core of the frozen outline, in whole rows and sites
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of rows and sites"
+}
+puts [format "Floorplan: cell area %.1f um2, core %.2f x %.2f um (%d rows of %d sites), utilization %.1f%%" \
+    $cell_area $core_width $core_height $rows $sites \
+    [expr {100.0 * ($cell_area + $macro_area_um2) / ($core_width * $core_height)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

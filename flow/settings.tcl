@@ -82,8 +82,10 @@ proc check_overflow {file} {
 }
 
 # Floorplan
-set core_utilization 0.53
-set core_aspect 2.0
+# The outline was frozen at RTL freeze, when 53% starting utilization at 2:1 gave 454 rows of 4,540 sites. A later
+# change of cell area shows as a change of utilization, not of outline.
+set core_width 245.16
+set core_height 122.58
 set core_margin 2.16
 set macro_area_um2 8295
 set site_name asap7sc7p5t

@@ -92,6 +92,19 @@ def core_box(design, settings):
     return [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
 
 
+def check_outline(design, settings):
+    units = design["units"]
+    margin = float(settings["core_margin"])
+    width = float(settings["core_width"]) + 2 * margin
+    height = float(settings["core_height"]) + 2 * margin
+    die = design["die"]
+    found = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+    print(f"die {found[0]:.2f} x {found[1]:.2f} um (frozen outline {width:.2f} x {height:.2f} um)")
+    if abs(found[0] - width) > 1e-3 or abs(found[1] - height) > 1e-3:
+        return [f"die {found[0]:.2f} x {found[1]:.2f} um is not the frozen outline"]
+    return []
+
+
 def check_utilization(design, sizes, settings):
     core = core_box(design, settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / design["units"] ** 2
@@ -265,7 +278,8 @@ def main():
         sizes = read_sizes(args.lef_dir)
         start = read_def(args.floorplan_def)
         placed = read_def(args.placed_def)
-        faults = check_utilization(start, sizes, settings)
+        faults = check_outline(start, settings)
+        faults += check_utilization(start, sizes, settings)
         faults += check_macros(placed, sizes, settings)
         faults += check_pins(placed)
         faults += check_layers(placed, settings)
