@@ -28,7 +28,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 export SYNTH_REPORT_DIR := $(REPORTS_DIR)
 export RTL_FILES
 
-.PHONY: all synth floorplan global_place scan place cts route eco final gds picture flow check clean FORCE
+.PHONY: all synth floorplan global_place scan place cts route eco final gds picture flow check hold-trace clean FORCE
 all: flow
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -132,6 +132,11 @@ $(BUILD)/picture.stamp: $(BUILD)/final.gds scripts/layout_picture.py FORCE
 $(LAYOUT_PICTURE): $(BUILD)/picture.stamp
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $@ \
 		> $(LOG_DIR)/6_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_picture.log; exit 1; }
+
+# Hold buffers of the final layout by path class and stage
+hold-trace: $(REPORTS_DIR)/final_timing.rpt flow/hold_trace.tcl
+	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/7_hold_trace.log flow/hold_trace.tcl
+	@cat $(REPORTS_DIR)/hold_trace.rpt
 
 # Floorplan, scan and constraint checks on the placed design
 check: $(BUILD)/2_place.odb
