@@ -135,7 +135,7 @@ lassign [pin_center clk_ring] ring_pin_x ring_pin_y
 move_to [find_inst u_clock_mux_ring/u_mux] $ring_pin_x [expr {$core_y1 - 2.0}]
 move_to [find_inst u_clock_mux_ring/u_select] [expr {$ring_pin_x + 2.0}] [expr {$core_y1 - 2.0}]
 
-# Macro clock pins hang on the register trees after the build, so the tree builder does not balance them apart
+# Macro clock pins come off before the build, so the tree builder does not balance them with the registers
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -226,72 +226,57 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_buffers -root_buf $clock_trunk_buffer -apply_ndr none \
     {*}$::cts_tool_options
 
-# Macro clock pins hang on the register tree: each macro gets a buffer of its own, driven from the net above the
-# leaf buffer nearest to its pins, because a macro clock pin loads like fifty register pins
-proc tree_leaves {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master_name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[string match SDFH* $master_name]} {
-                incr registers
-            }
-        }
-        if {$registers} { lappend leaves $net }
-    }
-    return $leaves
-}
+# Macro clock pins hang on branches of their own under each gate or mux: a buffer part of the way from the gate
+# towards each group of macros of one kind, then one buffer beside each macro, because a macro clock pin loads like
+# fifty register pins. Two buffers from the gate put the macros ahead of the registers, which pays for most of the
+# macros' 50 ps of input hold: on the registers' leaves that hold took about 1,400 buffers. The macro inputs keep
+# over 200 ps of setup slack. The nearer the branch buffer stands to the macros, the longer the gate's own wire,
+# which delays the whole region, so it stands 40% of the way.
 set macro_roots [dict create u_clock_mux_smp/u_mux [[[find_inst u_clock_mux_smp/u_mux] findITerm Y] getNet] \
     u_clock_mux_core/u_mux $ungated_root]
 dict for {region prefix} $gates {
     dict set macro_roots $prefix/u_icg [[[find_inst $prefix/u_icg] findITerm GCLK] getNet]
 }
-set macro_buffers {}
+
+# One buffer per macro and clock: the FIFO's write and read ports run on different clocks
+set macro_pins [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm source
-    set macro [$iterm getInst]
     set box [$iterm getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    # One buffer per macro and clock: the FIFO's write and read ports run on different clocks
-    set key [list [$macro getName] $source]
-    if {![dict exists $macro_buffers $key]} {
-        set best ""
-        foreach leaf [tree_leaves [dict get $macro_roots $source]] {
-            lassign [center [[driver_of $leaf] getInst]] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
-        }
-        set leaf_driver [[driver_of [lindex $best 1]] getInst]
-        set parent [[$leaf_driver findITerm A] getNet]
-        set name "clock_macro_[llength [dict keys $macro_buffers]]"
-        set net [new_buffer [[$leaf_driver getMaster] getName] $name [expr {$x - 2.0}] $y $parent]
-        dict set macro_buffers $key $net
-    }
-    $iterm connect [dict get $macro_buffers $key]
+    dict lappend macro_pins [list $source [[[$iterm getInst] getMaster] getName]] \
+        [list [[$iterm getInst] getName] $x $y $iterm]
 }
+set macro_buffers 0
+set branches 0
+dict for {group pins} $macro_pins {
+    set source [lindex $group 0]
+    set root_net [dict get $macro_roots $source]
+    lassign [center [[driver_of $root_net] getInst]] root_x root_y
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / [llength $pins]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 2 }]] / [llength $pins]}]
+    set x [expr {$root_x + $macro_branch_position * ($x - $root_x)}]
+    set y [expr {$root_y + $macro_branch_position * ($y - $root_y)}]
+    set branch_net [new_buffer $clock_trunk_buffer clock_macro_root_$branches $x $y $root_net]
+    incr branches
+    set nets [dict create]
+    foreach pin $pins {
+        lassign $pin macro x y iterm
+        if {![dict exists $nets $macro]} {
+            dict set nets $macro [new_buffer $clock_trunk_buffer clock_macro_$macro_buffers [expr {$x - 2.0}] $y \
+                $branch_net]
+            incr macro_buffers
+        }
+        $iterm connect [dict get $nets $macro]
+    }
+}
+puts "Macro clocks: $macro_buffers buffers on $branches branches"
 detailed_placement
 
-# Balance the taps: the latest tree sets the aim, and the earlier ones get delay cells ahead of their tap pins,
-# never enough to pass the aim.
-# clk_smp and clk_ring come to the same latency, because in scan shift all three trees hang on clk_scan and the
-# paths between them are then timed together.
-foreach {tap mux} {smp u_clock_mux_smp/u_mux ring u_clock_mux_ring/u_mux} {
-    set net [[[find_inst $mux] findITerm Y] getNet]
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend pins $iterm }
-    }
-    dict set taps $tap [list $net $pins]
-}
+# Balance the clk_core taps: the latest tree sets the aim, and the earlier ones get delay cells ahead of their tap
+# pins, never enough to pass the aim. clk_smp and clk_ring are asynchronous to clk_core and need no balance in the
+# functional mode.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -300,7 +285,7 @@ set aim ""
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set regions [clock_region_pins]
     set means {}
-    foreach region {pfb subband transform output core smp ring} {
+    foreach region {pfb subband transform output core} {
         dict set means $region [mean [clock_latencies [dict get $regions $region] slow]]
     }
     foreach pin [dict get $regions enable] {
@@ -334,6 +319,40 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 }
 puts "Clock balance: $delay_cells delay cells"
 
+# In shift all the trees hang on clk_scan and are timed together, so the sample and ring trees, which are far
+# shorter than the core trees, get delay cells ahead of their muxes' scan inputs. The functional clocks don't pass
+# them, so clk_smp keeps its short tree and the west inputs need no hold buffers against their pin-referred
+# window. The counts bring each tree's shift latency to the core trees' at SS.
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+    }
+    return 0
+}
+dict for {tree count} $scan_clock_delay_cells {
+    set mux [find_inst u_clock_mux_$tree/u_mux]
+    set scan_clock_pin ""
+    foreach iterm [$mux getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver [driver_of $net]
+        set upstream [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+        if {[reaches_port $net clk_scan] || ($upstream ne "NULL" && [reaches_port [$upstream getNet] clk_scan])} {
+            set scan_clock_pin $iterm
+        }
+    }
+    if {$scan_clock_pin eq ""} { error "no clk_scan input on the $tree clock mux" }
+    set net [$scan_clock_pin getNet]
+    lassign [center $mux] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set net [new_buffer $clock_delay_buffer clock_scan_delay_${tree}_$k [expr {$x - 1.5 * ($k + 1)}] \
+            [expr {$y - 1.0}] $net]
+    }
+    $scan_clock_pin disconnect
+    $scan_clock_pin connect $net
+}
+detailed_placement
+
 # Timing with the tree: port budgets from the new latencies, then setup and hold at both corners
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -341,7 +360,8 @@ estimate_parasitics -placement
 source_hook cts_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source_hook hold_repair
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -26,7 +26,16 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+
+# Only an endpoint under the margin is repaired. With none, the repair would still pad paths that meet it, which
+# took over 300 buffers for no endpoint.
+set routed_hold [worst_slack min]
+if {$routed_hold < $hold_margin} {
+    source_hook hold_repair
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+} else {
+    puts "ECO: hold $routed_hold ps meets the $hold_margin ps margin, so nothing is repaired"
+}
 
 set changed {}
 set touched [dict create]

@@ -26,7 +26,8 @@ puts "Global route: setup [worst_slack max] ps, hold [worst_slack min] ps"
 # Repair on the global routes, then route the changed nets again
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source_hook hold_repair
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 file delete -force $reports/4_global_route_congestion.rpt

@@ -53,7 +53,8 @@ proc read_corner_libraries {} {
     }
 }
 
-# Tool-specific commands, kept apart from the flow
+# Tool-specific commands, kept apart from the flow. A hook may add the router's own options to hold repair.
+set ::hold_repair_options {}
 proc source_hook {stage} {
     if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$stage.tcl]} {
         source $::env(PNR_HOOKS)/$stage.tcl
@@ -144,8 +145,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_rounds 3
 set clock_balance_step 24.0
+set macro_branch_position 0.4
+set scan_clock_delay_cells {smp 4 ring 8}
 set hold_margin 10
-set setup_margin 0
+# With no margin, repair after the tree gave slack back for area and leakage down to about 10 ps
+set setup_margin 30
 
 # Routing
 set routing_adjustment 0.25

@@ -60,9 +60,11 @@ def make_rules(clock_buffers, routed_names):
         Rule("clock tree", "trunk buffers", "clock_spine*, clock_branch_*, clock_ungated",
              r"clock_(spine|spine_west|branch_[a-z]+|ungated)_buffer", where=buffer_only),
         Rule("clock tree", "tree builder buffers", "clkbuf_*", r"clkbuf_\w+", where=buffer_only),
-        Rule("clock tree", "macro clock buffers", "clock_macro_<n>_buffer", r"clock_macro_\d+_buffer",
+        Rule("clock tree", "macro clock buffers", "clock_macro_<n>_buffer, clock_macro_root_<n>_buffer",
+             r"clock_macro_(root_)?\d+_buffer",
              where=buffer_only),
-        Rule("clock tree", "delay cells", "clock_delay_<n>_buffer", r"clock_delay_\d+_buffer", where=buffer_only),
+        Rule("clock tree", "delay cells", "clock_delay_<n>_buffer, clock_scan_delay_<tree>_<n>_buffer",
+             r"clock_(scan_delay_[a-z]+|delay)_\d+_buffer", where=buffer_only),
         Rule("clock tree", "clock pin buffers", "port_buffer_<n> on a clock port", r"port_buffer_\d+",
              where=lambda instance, master: buffer_only(instance, master) and instance in clock_buffers),
 
