@@ -319,8 +319,9 @@ the clk_core flops. The transform clock is off for about 15% of the cycles in th
 few cycles that each chirp access takes.
 
 In scan shift all four clocks come from clk_scan through three muxes, so the trees reach the crossings'
-synchronizers and held words some tens of ps apart. The shift constraints leave hold into those functional
-inputs out, because every flop takes SI while scan_en is 1 and none of them is captured. ``make
+synchronizers and held words some tens of ps apart. The west capture flops take the sample pins straight into D,
+and the sample pins' shift window counts from the trees' mean arrival. The shift constraints leave hold into
+both kinds of functional input out, because every flop takes SI while scan_en is 1 and none of them is captured. ``make
 shift-hold-proof`` holds this on the layout netlist: each pin under that false path must be the D pin of a
 scan flop whose SE follows the scan_en port through buffers, and the shift constraints must hold scan_en at 1.
 

@@ -8,7 +8,7 @@ import pathlib
 import re
 import sys
 
-LIST_NAME = "crossing_inputs"
+LIST_NAME = "functional_inputs"
 FALSE_PATH = f"set_false_path -hold -to ${LIST_NAME}"
 CASE_ANALYSIS = "set_case_analysis 1 [get_ports scan_en]"
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_[LRS]+L?$")
