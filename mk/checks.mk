@@ -31,10 +31,11 @@ $(CHECKS_DIR)/layout.v: $(CHECKED_DEF) flow/layout_netlist.tcl
 	@test -s $@
 
 # Clock insertion and skew by region and corner
-clock-report: $(CHECKED_DEF)
+clock-report: $(CHECKED_DEF) $(SCAN_CHAINS) flow/clock_skew.tcl
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/clock_report.py --def $(CHECKED_DEF) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
 		--lef-dir $(LEF_DIR) --sdc $(FUNC_SDC) --tcl flow/clock_arrivals.tcl --timer "$(PNR_RUN)" \
+		--skew-tcl flow/clock_skew.tcl --scan-sdc $(SCAN_SDC) --scan-chains $(SCAN_CHAINS) \
 		--out-dir $(CHECKS_DIR)/clock --report $(CHECKS_DIR)/clock_report.rst
 
 # Flops behind the regional gates, and SLVT cells

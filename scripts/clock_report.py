@@ -43,6 +43,85 @@ def run_corner(args, corner, sinks_file, parasitics, propagated):
     return arrivals
 
 
+def run_skew(args, mode, sdc, spef):
+    """Every clock sink of one mode at the slow corner, early and late with the SDC's derates, and nominal."""
+    out_dir = pathlib.Path(args.out_dir)
+    table = out_dir / f"skew_{mode}_SS.tsv"
+    log_file = out_dir / f"skew_{mode}_SS.log"
+    table.unlink(missing_ok=True)
+    env = dict(os.environ, CLOCK_CORNER="SS", CLOCK_DEF=args.def_file, CLOCK_SDC=sdc, CLOCK_SPEF=spef,
+               CLOCK_SKEW_FILE=str(table))
+    with open(log_file, "w") as log:
+        result = subprocess.run(shlex.split(args.timer) + [args.skew_tcl], env=env, stdout=log,
+                                stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not table.is_file():
+        raise RuntimeError(f"the timer failed on the {mode} skew, see {log_file}")
+    lines = table.read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["pin", "kind", "edge", "clock", "early", "late", "nominal"]:
+        raise RuntimeError(f"{table} has no header")
+    sinks = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[3] == "unreached":
+            raise RuntimeError(f"unreached or unparsed sink in {table}: {line}")
+        sinks.append({"pin": fields[0], "kind": fields[1], "edge": fields[2], "clock": fields[3],
+                      "early": float(fields[4]), "late": float(fields[5]), "nominal": float(fields[6])})
+    if not sinks:
+        raise RuntimeError(f"{table} lists no sinks")
+    return sinks
+
+
+def spread(sinks, key_low, key_high):
+    low = min(sinks, key=lambda sink: sink[key_low])
+    high = max(sinks, key=lambda sink: sink[key_high])
+    return high[key_high] - low[key_low], low, high
+
+
+def skew_readings(args, spef):
+    """Skew of each clock as the target reads it (nominal), with the derates, and at the derates' midpoint."""
+    readings = []
+    lockups = []
+    for mode, sdc in (("func", args.sdc), ("scan_shift", args.scan_sdc)):
+        sinks = run_skew(args, mode, sdc, spef)
+        for clock in sorted({sink["clock"] for sink in sinks if sink["clock"] != "none"}):
+            for kinds in (("register",), ("register", "macro")):
+                chosen = [sink for sink in sinks if sink["clock"] == clock and sink["kind"] in kinds]
+                if not chosen or (len(kinds) == 2 and not any(sink["kind"] == "macro" for sink in chosen)):
+                    continue
+                for sink in chosen:
+                    sink["middle"] = (sink["early"] + sink["late"]) / 2
+                nominal, low, high = spread(chosen, "nominal", "nominal")
+                derated, _, _ = spread(chosen, "early", "late")
+                middle, _, _ = spread(chosen, "middle", "middle")
+                readings.append([mode, clock, "registers and macros" if len(kinds) == 2 else "registers", str(len(chosen)),
+                                 f"{low['pin']} ({low['nominal']:.1f})", f"{high['pin']} ({high['nominal']:.1f})",
+                                 f"{nominal:.1f}", f"{derated:.1f}", f"{middle:.1f}"])
+        if mode == "scan_shift" and args.scan_chains:
+            by_pin = {(sink["pin"], sink["edge"]): sink for sink in sinks}
+            rows = [line.split() for line in pathlib.Path(args.scan_chains).read_text().splitlines()
+                    if line and not line.startswith("#") and not line.startswith("chain ")]
+            for index, row in enumerate(rows):
+                if len(row) >= 4 and row[2] == "lockup":
+                    launch = rows[index - 1] if index > 0 else None
+                    capture = rows[index + 1] if index + 1 < len(rows) else None
+                    if not launch or not capture or launch[2] != "flop" or capture[2] != "flop":
+                        raise RuntimeError(f"lockup {row[3]} has no flop on both sides in {args.scan_chains}")
+                    latch = by_pin[(f"{row[3]}/CLK", "rise")]
+                    first = by_pin[(f"{launch[3]}/CLK", "rise")]
+                    second = by_pin[(f"{capture[3]}/CLK", "rise")]
+                    lockups.append([row[3], row[4], f"{first['nominal']:.1f}", f"{latch['nominal']:.1f}",
+                                    f"{second['nominal']:.1f}", f"{second['nominal'] - latch['nominal']:.1f}"])
+    return readings, lockups
+
+
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n"
+
+
 def rst_table(rows):
     header = ["Region", "Corner", "Sinks", "Earliest (ps)", "Latest (ps)", "Skew (ps)", "Result"]
     lines = [".. list-table::", "   :header-rows: 1", ""]
@@ -63,6 +142,9 @@ def main():
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--report", required=True, help="reStructuredText tables")
     parser.add_argument("--propagated", action="store_true", help="propagate the clocks even without a tree")
+    parser.add_argument("--skew-tcl", help="the timer script that writes every sink's early, late and nominal arrival")
+    parser.add_argument("--scan-sdc", help="the shift mode's SDC, for the skew readings")
+    parser.add_argument("--scan-chains", help="the chain listing, for the lockup latches' neighbours")
     args = parser.parse_args()
     out_dir = pathlib.Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -146,6 +228,41 @@ def main():
                 print(f"{clock:9s} {region:12s} {corner}  {len(values):5d} sinks  {earliest:7.1f} to {latest:7.1f} ps  "
                       f"skew {skew:6.1f} ps  {result}")
         sections.append(f"{clock}\n{'-' * len(clock)}\n\n{rst_table(rows)}")
+
+    # Readings with the derates and in the shift mode, on a routed layout at the slow corner
+    if args.skew_tcl and routed and tree_built:
+        spef = args.spef or str(out_dir / "extracted.spef")
+        try:
+            readings, lockups = skew_readings(args, spef)
+        except (RuntimeError, OSError, KeyError, IndexError) as error:
+            print(f"FAIL: {error}")
+            return 1
+        for reading in readings:
+            print(f"skew {reading[0]:10s} {reading[1]:9s} {reading[2]:22s} nominal {reading[6]:>6s} ps, "
+                  f"derated {reading[7]:>6s} ps, midpoint {reading[8]:>6s} ps")
+            if reading[0] == "func" and reading[1] in CLOCKS and float(reading[6]) > SKEW_LIMIT_PS:
+                faults.append(f"{reading[1]} {reading[2]} skew {reading[6]} ps without derates")
+        title = "Skew with the derates and in the shift mode"
+        sections.append(
+            f"{title}\n{'-' * len(title)}\n\nEvery sink of each clock at SS, from the clock port. Nominal is "
+            f"the spread of the arrivals without derates, as the target reads it. Derated is the latest late "
+            f"arrival less the earliest early one, with the SDC's 5% cell and net derates (10% on the macros). "
+            f"Midpoint takes each sink halfway between its early and late arrival, as the sign-off command's "
+            f"clock skew figure does. A lockup latch opens on the falling edge, which is the edge its row counts; "
+            f"in the shift mode every tree hangs on clk_scan.\n\n"
+            + list_table(["Mode", "Clock", "Sinks", "Count", "Earliest (ps, nominal)", "Latest (ps, nominal)",
+                          "Nominal (ps)", "Derated (ps)", "Midpoint (ps)"], readings))
+        if lockups:
+            title = "Lockup latches in the shift mode"
+            sections.append(
+                f"{title}\n{'-' * len(title)}\n\nEach lockup latch holds the last bit of one tree's segment "
+                f"through the high phase of clk_scan, so the next tree's first flop, which clocks on the rising "
+                f"edge, sees half a period of hold margin. Nominal rising-edge arrivals at SS.\n\n"
+                + list_table(["Latch", "Trees", "Flop before (ps)", "Latch (ps)", "Flop after (ps)",
+                              "After less latch (ps)"], lockups))
+    elif args.skew_tcl:
+        print("FAIL: the skew readings need a routed layout with its clock tree")
+        return 1
 
     clocks_state = ("clocks propagated through the built tree" if tree_built else
                     "clocks propagated, though no tree is built" if propagated else
