@@ -1,12 +1,14 @@
-# Placed netlist for the equivalence check, without the scan outputs
+# Layout netlist for the equivalence check, without the scan outputs where EQUIV_SCAN_OUT names them
 
 read_db $::env(EQUIV_ODB)
 set block [ord::get_db_block]
 
 # The reference leaves the chain ends out, because the RTL ties them low
-foreach bterm [$block getBTerms] {
-    if {[string match $::env(EQUIV_SCAN_OUT)* [$bterm getName]]} {
-        odb::dbBTerm_destroy $bterm
+if {$::env(EQUIV_SCAN_OUT) ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {[string match $::env(EQUIV_SCAN_OUT)* [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+        }
     }
 }
 

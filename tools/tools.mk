@@ -22,6 +22,15 @@ EQUIV_WALL_S := 1200
 EQUIV_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
 	tools/equiv.sh $(EQUIV_THREADS) $(EQUIV_WALL_S)
 
+# Equivalence of the final netlist, shift off against the RTL and in shift against the placed netlist, each with
+# its own wall time, so that both together stay inside a sign-off run
+EQUIV_FINAL_THREADS := 4
+EQUIV_FINAL_WALL_S := 480
+EQUIV_SHIFT_WALL_S := 120
+EQUIV_FINAL_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
+	tools/equiv_final.sh $(EQUIV_FINAL_THREADS) $(EQUIV_FINAL_WALL_S) $(EQUIV_SHIFT_WALL_S)
+EQUIV_FINAL_SCAN_NETLIST = $(RESULTS_DIR)/equiv_final/shift/in/final.v
+
 # Simulations of the checks in mk/checks.mk: four states, cell delays off, threads pinned
 SIM_THREADS := 4
 SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)

@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# Final netlist against the RTL with shift off, and against the stitched placed netlist in shift, as
+# equiv_final.sh THREADS OFF_WALL_SECONDS SHIFT_WALL_SECONDS with the Makefile's exported settings and EQUIV_FINAL_ODB
+set -uo pipefail
+
+threads=$1
+declare -A wall=([off]=$2 [shift]=$3)
+scan_out=scan_out
+
+fail() {
+    echo "equiv-final: FAIL: $*" >&2
+    exit 1
+}
+
+build=$(realpath -e "$RESULTS_DIR") || fail "no build folder $RESULTS_DIR"
+final=$(realpath -e "${EQUIV_FINAL_ODB:-$build/final.odb}") || fail "missing ${EQUIV_FINAL_ODB:-$build/final.odb}"
+placed=$build/2_place.odb
+for input in "$final" "$placed" "$build/stages/hints.lec"; do
+    test -s "$input" || fail "missing $input"
+done
+
+# One job folder a configuration, each with its inputs one folder below, in the real build folder
+work=$build/equiv_final
+rm -rf "$work"
+mkdir -p "$work/off/in" "$work/shift/in"
+
+# Slow-corner Liberty as synthesis reads it
+libdir=$(realpath -e "$PLATFORM_DIR/lib/NLDM") || fail "no Liberty folder"
+libs=()
+for vt in L R SL; do
+    libs+=("$libdir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz"
+           "$libdir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz"
+           "$libdir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz"
+           "$libdir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
+           "$libdir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz")
+done
+for macro in $MACRO_NAMES; do
+    libs+=("$libdir/$macro.lib")
+done
+
+# Reference from the RTL, macros as boxes
+options=()
+for lib in "${libs[@]}"; do
+    options+=(--lib "$lib")
+done
+if [ -n "${TAPS:-}" ]; then
+    options+=(-G "TAPS=$TAPS")
+fi
+$SYNTH_TOOL ref --top "$DESIGN_TOP" "${options[@]}" --remove-port "$scan_out" --threads "$threads" \
+    -o "$work/off/in/ref.v" --findings "$work/off/in/ref.findings" $RTL_FILES > "$work/ref.log" 2>&1 \
+    && test -s "$work/off/in/ref.v" || { tail -n 5 "$work/ref.log"; fail "no reference"; }
+
+# Netlists: the final one without the chain ends for the RTL, and both layouts with every scan port for shift
+write_netlist() {
+    EQUIV_ODB=$1 EQUIV_NETLIST=$2 EQUIV_SCAN_OUT=$3 \
+        $PNR_TOOL -exit -no_init -no_splash -threads "$threads" -log "$4" tools/equiv_netlist.tcl \
+        > /dev/null 2>&1 && test -s "$2" || { tail -n 5 "$4"; fail "no netlist $2"; }
+}
+write_netlist "$final" "$work/off/in/net.v" "$scan_out" "$work/netlist_off.log"
+write_netlist "$final" "$work/shift/in/final.v" "" "$work/netlist_final.log"
+write_netlist "$placed" "$work/shift/in/place.v" "" "$work/netlist_place.log"
+
+cp -r "$build/stages" "$work/off/in/stages" || fail "stages not copied"
+
+# Job files
+clocks=$(python3 -c 'import json; print(", ".join("'\''%s'\''" % c["port"] for c in json.load(open("design.json"))["clocks"]))') \
+    || fail "no clocks in design.json"
+liberty=$(printf "'%s', " "${libs[@]}")
+for config in off shift; do
+    template=tools/equiv_job.yaml
+    if [ $config = shift ]; then
+        template=tools/equiv_shift_job.yaml
+    fi
+    sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|$clocks|" \
+        -e "s|@WALL@|${wall[$config]}|" -e "s|@THREADS@|$threads|" $template > "$work/$config/job.yaml" \
+        || fail "no job file for $config"
+done
+
+# Only exit 0 with no open point is a proof; the outer limit catches a checker that overruns its own budget
+failed=0
+for config in off shift; do
+    (cd "$work/$config" && timeout --kill-after=30 $((${wall[$config]} + 120)) $EQUIV_TOOL --config job.yaml > run.log 2>&1)
+    status=$?
+    python3 - "$work/$config/report.json" "$config" "$status" <<'EOF'
+import json, sys
+path, config, status = sys.argv[1], sys.argv[2], int(sys.argv[3])
+try:
+    report = json.load(open(path))
+    points = report["comparison"]["compare_points_compared"]
+    open_points = sum(design["compare_points"]["open"] for design in report["designs"])
+    verdict = report["verdict"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    print(f"equiv-final: {config}: no report ({error})")
+    sys.exit(1)
+print(f"equiv-final: {config}: {verdict}, exit {status}, {points} compare points, {open_points} open,"
+      f" {report['resources']['wall_s']:.0f} s")
+sys.exit(0 if status == 0 and verdict == "EQUIVALENT" and open_points == 0 else 1)
+EOF
+    if [ $? -ne 0 ] || [ $status -ne 0 ]; then
+        grep -h "Verdict" "$work/$config/run.log" | sed 's/.*\] //'
+        tail -n 5 "$work/$config/run.log"
+        echo "equiv-final: FAIL: exit $status from the equivalence checker for $config (log in $work/$config)" >&2
+        failed=1
+    fi
+done
+test $failed -eq 0 || exit 1
+echo "equiv-final: proved, logs in $work"
