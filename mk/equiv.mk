@@ -1,5 +1,12 @@
 # Placed netlist against the RTL
 
-.PHONY: equiv
+.PHONY: equiv equiv-final
 equiv:
 	$(EQUIV_RUN)
+
+# Final netlist against the RTL and the placed netlist, then its chains against the stitching table
+EQUIV_FINAL_ODB ?= $(BUILD)/final.odb
+
+equiv-final:
+	EQUIV_FINAL_ODB=$(EQUIV_FINAL_ODB) $(EQUIV_FINAL_RUN)
+	$(PYTHON) scripts/scan_order.py --netlist $(EQUIV_FINAL_SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt
