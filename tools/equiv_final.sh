@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Final netlist against the RTL with shift off, and against the stitched placed netlist in shift, as
-# equiv_final.sh THREADS OFF_WALL_SECONDS SHIFT_WALL_SECONDS with the Makefile's exported settings and EQUIV_FINAL_ODB
+# Final netlist against the RTL with shift off and in functional mode, and against the stitched placed netlist in
+# shift, as equiv_final.sh THREADS OFF_WALL FUNC_WALL SHIFT_WALL (seconds) with the Makefile's exported settings
 set -uo pipefail
 
 threads=$1
-declare -A wall=([off]=$2 [shift]=$3)
+configs="off func shift"
+declare -A wall=([off]=$2 [func]=$3 [shift]=$4)
+declare -A template=([off]=tools/equiv_job.yaml [func]=tools/equiv_func_job.yaml [shift]=tools/equiv_shift_job.yaml)
 scan_out=scan_out
 
 fail() {
@@ -22,7 +24,9 @@ done
 # One job folder a configuration, each with its inputs one folder below, in the real build folder
 work=$build/equiv_final
 rm -rf "$work"
-mkdir -p "$work/off/in" "$work/shift/in"
+for config in $configs; do
+    mkdir -p "$work/$config/in"
+done
 
 # Slow-corner Liberty as synthesis reads it
 libdir=$(realpath -e "$PLATFORM_DIR/lib/NLDM") || fail "no Liberty folder"
@@ -38,7 +42,7 @@ for macro in $MACRO_NAMES; do
     libs+=("$libdir/$macro.lib")
 done
 
-# Reference from the RTL, macros as boxes
+# References from the RTL, macros as boxes, with the chain ends only where scan_mode holds them low
 options=()
 for lib in "${libs[@]}"; do
     options+=(--lib "$lib")
@@ -46,11 +50,15 @@ done
 if [ -n "${TAPS:-}" ]; then
     options+=(-G "TAPS=$TAPS")
 fi
-$SYNTH_TOOL ref --top "$DESIGN_TOP" "${options[@]}" --remove-port "$scan_out" --threads "$threads" \
-    -o "$work/off/in/ref.v" --findings "$work/off/in/ref.findings" $RTL_FILES > "$work/ref.log" 2>&1 \
-    && test -s "$work/off/in/ref.v" || { tail -n 5 "$work/ref.log"; fail "no reference"; }
+write_reference() {
+    $SYNTH_TOOL ref --top "$DESIGN_TOP" "${options[@]}" "${@:3}" --threads "$threads" -o "$1/ref.v" \
+        --findings "$1/ref.findings" $RTL_FILES > "$2" 2>&1 && test -s "$1/ref.v" \
+        || { tail -n 5 "$2"; fail "no reference in $1"; }
+}
+write_reference "$work/off/in" "$work/ref_off.log" --remove-port "$scan_out"
+write_reference "$work/func/in" "$work/ref_func.log"
 
-# Netlists: the final one without the chain ends for the RTL, and both layouts with every scan port for shift
+# Netlists: the final one without the chain ends for shift off, and both layouts with every scan port
 write_netlist() {
     EQUIV_ODB=$1 EQUIV_NETLIST=$2 EQUIV_SCAN_OUT=$3 \
         $PNR_TOOL -exit -no_init -no_splash -threads "$threads" -log "$4" tools/equiv_netlist.tcl \
@@ -59,27 +67,26 @@ write_netlist() {
 write_netlist "$final" "$work/off/in/net.v" "$scan_out" "$work/netlist_off.log"
 write_netlist "$final" "$work/shift/in/final.v" "" "$work/netlist_final.log"
 write_netlist "$placed" "$work/shift/in/place.v" "" "$work/netlist_place.log"
+cp "$work/shift/in/final.v" "$work/func/in/net.v" || fail "no netlist for func"
 
-cp -r "$build/stages" "$work/off/in/stages" || fail "stages not copied"
+for config in off func; do
+    cp -r "$build/stages" "$work/$config/in/stages" || fail "stages not copied"
+done
 
 # Job files
 clocks=$(python3 -c 'import json; print(", ".join("'\''%s'\''" % c["port"] for c in json.load(open("design.json"))["clocks"]))') \
     || fail "no clocks in design.json"
 liberty=$(printf "'%s', " "${libs[@]}")
-for config in off shift; do
-    template=tools/equiv_job.yaml
-    if [ $config = shift ]; then
-        template=tools/equiv_shift_job.yaml
-    fi
+for config in $configs; do
     sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|$clocks|" \
-        -e "s|@WALL@|${wall[$config]}|" -e "s|@THREADS@|$threads|" $template > "$work/$config/job.yaml" \
+        -e "s|@WALL@|${wall[$config]}|" -e "s|@THREADS@|$threads|" ${template[$config]} > "$work/$config/job.yaml" \
         || fail "no job file for $config"
 done
 
 # Only exit 0 with no open point is a proof; the outer limit catches a checker that overruns its own budget
 failed=0
-for config in off shift; do
-    (cd "$work/$config" && timeout --kill-after=30 $((${wall[$config]} + 120)) $EQUIV_TOOL --config job.yaml > run.log 2>&1)
+for config in $configs; do
+    (cd "$work/$config" && timeout --kill-after=30 $((${wall[$config]} + 60)) $EQUIV_TOOL --config job.yaml > run.log 2>&1)
     status=$?
     python3 - "$work/$config/report.json" "$config" "$status" <<'EOF'
 import json, sys

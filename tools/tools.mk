@@ -22,13 +22,14 @@ EQUIV_WALL_S := 1200
 EQUIV_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
 	tools/equiv.sh $(EQUIV_THREADS) $(EQUIV_WALL_S)
 
-# Equivalence of the final netlist, shift off against the RTL and in shift against the placed netlist, each with
-# its own wall time, so that both together stay inside a sign-off run
+# Equivalence of the final netlist, shift off and functional against the RTL and in shift against the placed
+# netlist, each with its own wall time, so that all three together stay inside a sign-off run
 EQUIV_FINAL_THREADS := 4
-EQUIV_FINAL_WALL_S := 480
+EQUIV_FINAL_WALL_S := 420
+EQUIV_FUNC_WALL_S := 240
 EQUIV_SHIFT_WALL_S := 120
 EQUIV_FINAL_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
-	tools/equiv_final.sh $(EQUIV_FINAL_THREADS) $(EQUIV_FINAL_WALL_S) $(EQUIV_SHIFT_WALL_S)
+	tools/equiv_final.sh $(EQUIV_FINAL_THREADS) $(EQUIV_FINAL_WALL_S) $(EQUIV_FUNC_WALL_S) $(EQUIV_SHIFT_WALL_S)
 EQUIV_FINAL_SCAN_NETLIST = $(RESULTS_DIR)/equiv_final/shift/in/final.v
 
 # Simulations of the checks in mk/checks.mk: four states, cell delays off, threads pinned
