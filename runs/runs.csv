@@ -9,4 +9,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 08_make_signoff,2026-12-24,sign-off,56.7,0.0,2.1,0,0,16650,make signoff from a clean build after the engine assertions; SIGNOFF PASS with 29 checks and every figure as in run 07
 09_hold_eco,2026-12-24,sign-off,56.7,0.0,10.6,0,0,16680,hold ECO on the routed design (433 buffers for 7 endpoints); SIGNOFF PASS with 28 checks and the record written
 10_make_signoff_eco,2026-12-24,sign-off,56.7,0.0,10.6,0,0,16680,make signoff from a clean build with the hold ECO stage; SIGNOFF PASS with 29 checks and the record matching run 09
-12_final_equivalence,2026-12-24,equivalence,,,,,,,make equiv-final on the layout of run 10: final netlist equal to the RTL with shift off (1709 points) and to the placed netlist in shift (37153 points); 8 chains in table order; 66 s
+12_final_equivalence,2026-12-24,equivalence,,,,,,,make equiv-final on the layout of run 10: final netlist equal to the RTL with shift off (1709 points) and in functional mode (1717) and to the placed netlist in shift (37153); 8 chains in table order; 70 to 88 s
