@@ -142,9 +142,15 @@ Synthesis builds the same sums as carry-save trees of full adders with one final
 823 full adders, and in the final netlist ``u_dft/c1_sum[12]`` is fed by an FAx1 through an inverter. The two
 sides then share almost no internal node that SAT sweeping could merge, so each upper bit becomes one large SAT
 call, which runs out of the budget. The low bits have small cones and were decided (``c1_sum[0]`` and ``[1]``
-are not in the list, ``[2]`` to ``[20]`` are). We reran the same ABC commands on a copy of its miter. That took
-18 minutes and printed no result for single points, so this reading rests on the structure and the command
-line, not on a trace of the solver.
+are not in the list, ``[2]`` to ``[20]`` are).
+
+We reran the same ABC commands on a copy of its miter, which took 18 minutes and printed no result for single
+points, so we built a small miter of our own in the build folder (not committed). It holds the four first-stage
+sums of the DFT (84 bits), from the RTL mapped by Yosys in the same way and from the DFT synthesized on its own,
+with the registers cut. At 3,000 conflicts SAT sweeping left 4 bits undecided (bit 16 of each sum, 2,670 AND
+nodes), and at 30,000 it proved all 84, in about 6 s either way. The DFT inside the whole design is built
+differently, which may be why sign-off left more of its bits open, but the cause is the same: a conflict budget
+too small for sums that the two sides associate differently.
 
 The equivalence checker has no trouble with these registers. The DFT synthesized on its own with the project's
 synthesis script proves against its RTL in 3 s with registers matched by behaviour, and in 16 s register by
