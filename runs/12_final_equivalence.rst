@@ -62,8 +62,8 @@ like the placed one, in the order that the stitch wrote down.
     SCAN ORDER PASS: 8856 flops traced, 0 chains differ from build/dedispersion_slice/scan_chains.txt
 
 The whole target took 70 and 88 s of wall time in two runs (two references, three netlists, three proofs and
-the chain walk) while other work loaded the machine. The proofs have budgets of 420 s (shift off), 240 s (functional) and 120 s
-(shift), so a run that ends in time-outs stops after about 17 minutes.
+the chain walk) while other work loaded the machine. The proofs have budgets of 420 s (shift off), 240 s
+(functional) and 120 s (shift), so a run that ends in time-outs stops after about 17 minutes.
 
 Faults seen to fail
 -------------------
@@ -145,12 +145,12 @@ call, which runs out of the budget. The low bits have small cones and were decid
 are not in the list, ``[2]`` to ``[20]`` are).
 
 We reran the same ABC commands on a copy of its miter, which took 18 minutes and printed no result for single
-points, so we built a small miter of our own in the build folder (not committed). It holds the four first-stage
-sums of the DFT (84 bits), from the RTL mapped by Yosys in the same way and from the DFT synthesized on its own,
-with the registers cut. At 3,000 conflicts SAT sweeping left 4 bits undecided (bit 16 of each sum, 2,670 AND
-nodes), and at 30,000 it proved all 84, in about 6 s either way. The DFT inside the whole design is built
-differently, which may be why sign-off left more of its bits open, but the cause is the same: a conflict budget
-too small for sums that the two sides associate differently.
+points, so we built a small miter of our own in the build folder (not committed). It holds the four
+first-stage sums of the DFT (84 bits), from the RTL mapped by Yosys much as sign-off maps it and from the DFT
+synthesized alone, with the registers cut. At 3,000 conflicts SAT sweeping left 4 bits undecided (bit 16 of
+each sum, 2,670 AND nodes), and at 30,000 it proved all 84, in about 6 s either way. The DFT inside the whole
+design is built differently, which may be why sign-off left more of its bits open, but the cause is the same:
+a conflict budget too small for sums that the two sides associate differently.
 
 The equivalence checker has no trouble with these registers. The DFT synthesized on its own with the project's
 synthesis script proves against its RTL in 3 s with registers matched by behaviour, and in 16 s register by
