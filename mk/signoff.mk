@@ -1,4 +1,6 @@
-# Whole sign-off from a clean build: the flow to GDS, the command, then the project's own checks
+# Whole sign-off from a clean build: the flow to GDS and the hand-off views, the command, then the project's own
+# checks, the final netlist's equivalence and the hold trace. The views come ahead of the command, whose rebuilt
+# check compares the committed abstract with them.
 
 .PHONY: signoff signoff-clean
 
@@ -7,5 +9,8 @@ signoff-clean:
 
 signoff: signoff-clean
 	$(MAKE) flow
+	$(MAKE) handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
+	$(MAKE) equiv-final
+	$(MAKE) hold-trace
