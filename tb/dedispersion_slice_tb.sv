@@ -17,6 +17,10 @@ module dedispersion_slice_tb;
   localparam int RESTART_LINES = 4660;
   localparam int RESTART_BEATS = 8 * BURST_BEATS;
 
+  // Lengths of the bursts that lose samples ahead of a sync sample
+  localparam int LOSS_BURST_FIRST = 42;
+  localparam int LOSS_BURST_LAST = 54;
+
   localparam int SMP_IDLE = 0;
   localparam int SMP_STREAM = 1;
 
@@ -93,6 +97,7 @@ module dedispersion_slice_tb;
   real          smp_period;
   real          ring_period;
   real          smp_ppm;
+  real          smp_rate;
   real          watchdog_ns;
   int           errors;
   int           unsigned core_cycle;
@@ -147,6 +152,8 @@ module dedispersion_slice_tb;
   logic [155:0] last_beat;
   logic         hold_zero_or_last;
   logic         zero_after_reset;
+  logic         clear_due;
+  logic         cleared;
   int           hold_free_until;
   int           burst_number;
   logic         previous_valid;
@@ -167,8 +174,9 @@ module dedispersion_slice_tb;
   int           latency_base;
   int           latency_delay [0:7];
   int           latency_max;
-  int           latency_low [0:7][0:47];
-  int           latency_high [0:7][0:47];
+  int           latency_low [0:7][0:191];
+  int           latency_high [0:7][0:191];
+  int           burst_latency;
   logic         armed_core;
 
   // Test names
@@ -234,6 +242,7 @@ module dedispersion_slice_tb;
   endtask
 
   task automatic set_smp_rate(input real factor);
+    smp_rate = factor;
     smp_period = 4.0 * core_period / factor;
   endtask
 
@@ -348,43 +357,55 @@ module dedispersion_slice_tb;
 
   task automatic reset_latency_tables();
     for (int s = 0; s < 8; s++)
-      for (int o = 0; o < 48; o++) begin
+      for (int o = 0; o < 192; o++) begin
         latency_low[s][o] = 1 << 30;
         latency_high[s][o] = -1;
       end
   endtask
 
+  // Latency of each lane of a beat. It must repeat in every frame for each subband and output offset, and at
+  // the nominal rate it falls by 32 cycles a lane and 127 a beat from that of the burst's first sample.
   task automatic measure_latency(input logic [155:0] beat);
     int time_index;
     int sample;
     int delay;
     int latency;
     int subband;
-    int slot;
+    int offset;
+    int expected;
     if (!latency_on)
       return;
     subband = beat[154:152];
-    slot = beat[135:128] / 4;
     delay = latency_delay[subband];
-    time_index = 192 * beat[151:136] + 20 * subband + beat[135:128];
-    sample = latency_base + 8 * (time_index - delay) + 7;
-    if (sample < 0 || sample >= smp_sent) begin
-      fail($sformatf("beat %s left before its input sample %0d was sent", beat_name(beat), sample));
-      return;
-    end
-    latency = int'(core_cycle) - int'(stamp[sample]) - 32 * delay;
-    if (latency > latency_max)
-      latency_max = latency;
-    if (latency > LATENCY_LIMIT && latency_steady)
-      fail($sformatf("latency %0d cycles of beat %s is over %0d", latency, beat_name(beat), LATENCY_LIMIT));
-    if (latency_steady) begin
-      if (latency < latency_low[subband][slot])
-        latency_low[subband][slot] = latency;
-      if (latency > latency_high[subband][slot])
-        latency_high[subband][slot] = latency;
-      if (latency_high[subband][slot] - latency_low[subband][slot] > 2)
-        fail($sformatf("latency of subband %0d offset %0d moved from %0d to %0d cycles", subband, 4 * slot,
-                       latency_low[subband][slot], latency_high[subband][slot]));
+    for (int lane = 0; lane < 4; lane++) begin
+      offset = beat[135:128] + lane;
+      time_index = 192 * beat[151:136] + 20 * subband + offset;
+      sample = latency_base + 8 * (time_index - delay) + 7;
+      if (sample < 0 || sample >= smp_sent) begin
+        fail($sformatf("beat %s left before the input sample %0d of lane %0d was sent", beat_name(beat), sample,
+                       lane));
+        return;
+      end
+      latency = int'(core_cycle) - int'(stamp[sample]) - 32 * delay;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > LATENCY_LIMIT && latency_steady)
+        fail($sformatf("latency %0d cycles of beat %s is over %0d", latency, beat_name(beat), LATENCY_LIMIT));
+      if (offset == 0)
+        burst_latency = latency;
+      if (latency_steady) begin
+        if (latency < latency_low[subband][offset])
+          latency_low[subband][offset] = latency;
+        if (latency > latency_high[subband][offset])
+          latency_high[subband][offset] = latency;
+        if (latency_high[subband][offset] - latency_low[subband][offset] > 1)
+          fail($sformatf("latency of subband %0d offset %0d moved from %0d to %0d cycles", subband, offset,
+                         latency_low[subband][offset], latency_high[subband][offset]));
+        expected = burst_latency - 32 * offset + offset / 4;
+        if (smp_rate == 1.0 && (latency > expected + 1 || latency < expected - 1))
+          fail($sformatf("latency %0d cycles at offset %0d of beat %s, but %0d at offset 0 of its burst", latency,
+                         offset, beat_name(beat), burst_latency));
+      end
     end
   endtask
 
@@ -415,6 +436,14 @@ module dedispersion_slice_tb;
       note($sformatf("stream A gave %0d beats before the restart (%0d were due)", beat_pointer, needed));
   endtask
 
+  // Every restart of the data path sets the east outputs to 0 before the new stream's first burst
+  task automatic check_cleared(input logic [155:0] beat);
+    if (clear_due && !cleared)
+      fail($sformatf("first beat %s after a restart, but the east outputs were never 0 since the restart",
+                     beat_name(beat)));
+    clear_due = 1'b0;
+  endtask
+
   task automatic take_beat(input logic [155:0] beat);
     logic [155:0] expected;
     int mode;
@@ -427,6 +456,8 @@ module dedispersion_slice_tb;
       CHECK_IGNORE:
         unchecked_beats++;
       CHECK_STREAM: begin
+        if (beat_pointer == 0 && loop_pass == 0)
+          check_cleared(beat);
         if (beat_pointer < check_limit) begin
           expected = shifted(expected_beat[beat_pointer], loop_pass * loop_frames);
           compare_beat(beat, expected, beat_pointer + loop_pass * check_limit, "stream");
@@ -455,6 +486,7 @@ module dedispersion_slice_tb;
             beat_pointer++;
           end else if (restart_allowed && second_count > 0 && beat == second_beat[0]) begin
             switched = 1'b1;
+            check_cleared(beat);
             check_prefix_complete();
             second_pointer = 1;
             latency_base = switch_line;
@@ -555,6 +587,8 @@ module dedispersion_slice_tb;
       if (grace_until < 0 && !(check_mode == CHECK_SWITCH && !switched && restart_allowed))
         hold_zero_or_last = 1'b0;
     end else if (armed_core) begin
+      if (beat == '0)
+        cleared = 1'b1;
       if (previous_valid && previous_beat[135:128] != 8'd188 && !cut_free)
         fail($sformatf("burst cut after %s", beat_name(previous_beat)));
       if (int'(core_cycle) >= hold_free_until) begin
@@ -576,6 +610,7 @@ module dedispersion_slice_tb;
 
   // Restarts of the data path: beats still in flight may continue the old stream for a few cycles
   task automatic beats_restart(input logic core_reset, input int grace);
+    expect_clear();
     grace_until = core_cycle + grace;
     pending_mode = CHECK_NONE;
     pending_limit = 0;
@@ -588,6 +623,11 @@ module dedispersion_slice_tb;
       hold_zero_or_last = 1'b0;
     end else
       hold_zero_or_last = 1'b1;
+  endtask
+
+  task automatic expect_clear();
+    clear_due = 1'b1;
+    cleared = 1'b0;
   endtask
 
   task automatic expect_stream(input int limit, input int passes, input int frames);
@@ -943,6 +983,8 @@ module dedispersion_slice_tb;
       logic error;
       ring.read(16'h0800 + 16'($urandom_range(0, 2047)), data, error);
     end
+    note($sformatf("latency of subband 0 at offsets 0, 1, 4 and 191: %0d, %0d, %0d and %0d cycles", latency_high[0][0],
+                   latency_high[0][1], latency_high[0][4], latency_high[0][191]));
     $display("FIGURE frame_cycles %0d", frame_spacing_max);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (frame_spacing_max > FRAME_SPACING_LIMIT || frame_spacing_max <= 0)
@@ -1005,6 +1047,7 @@ module dedispersion_slice_tb;
       @(posedge clk_smp);
     restart_allowed = 1'b1;
     hold_zero_or_last = 1'b1;
+    expect_clear();
     wait_stream_sent();
     wait_beats_done(14000);
     quiet(2000);
@@ -1145,6 +1188,7 @@ module dedispersion_slice_tb;
     set_smp_rate(1.5);
     start_stream(input_count, 1, 0);
     ring.poll_status(4'h1, 4'h1, 400, status);
+    expect_clear();
     stop_stream();
     #1000;
     set_smp_rate(1.0);
@@ -1166,6 +1210,90 @@ module dedispersion_slice_tb;
     repeat (4)
       @(posedge clk_smp);
     check_status(4'h8);
+
+    lost_before_sync();
+  endtask
+
+  // A locked stream loses samples to a burst at four times the rate that ends just before a sync sample. The
+  // burst length is swept so that it loses nothing, only its last sample (the gap mark then falls on the sync
+  // sample) or earlier samples (the gap mark falls on a sample without sync, and the stream searches again).
+  // In every case the sync sample must become sample 0 of the new stream.
+  task automatic lost_before_sync();
+    logic [31:0] data;
+    logic error;
+    logic [3:0] after_burst;
+    logic [3:0] final_status;
+    int outcome;
+    int outcomes [3];
+    string outcome_name;
+    outcomes = '{0, 0, 0};
+    for (int burst = LOSS_BURST_FIRST; burst <= LOSS_BURST_LAST; burst++) begin
+      core_reset(80.0, 1'b0);
+      wait_map_valid();
+      smp_reset_start();
+      #80;
+      rst_smp_n = 1'b1;
+      repeat (4)
+        @(posedge clk_smp);
+      expect_nothing();
+
+      // Locked on a sync sample, 100 more samples, then the burst, all without sync marks
+      smp_strip_sync = 1'b1;
+      start_stream(101 + burst, 1, 0);
+      while (smp_sent < 101)
+        @(posedge clk_smp);
+      set_smp_rate(4.0);
+      wait_stream_sent();
+      set_smp_rate(1.0);
+      smp_strip_sync = 1'b0;
+      quiet(200);
+      ring.status_care = 3'b000;
+      ring.read(16'h0001, data, error);
+      after_burst = data[3:0];
+      case (after_burst)
+        4'hc: begin
+          outcome = 0;
+          final_status = 4'he;
+        end
+        4'hd: begin
+          outcome = 1;
+          final_status = 4'hf;
+        end
+        4'h9: begin
+          outcome = 2;
+          final_status = 4'hd;
+        end
+        default: begin
+          outcome = -1;
+          final_status = 4'hx;
+          fail($sformatf("STATUS 0x%01h after a burst of %0d samples", after_burst, burst));
+        end
+      endcase
+      case (outcome)
+        0: outcome_name = "nothing lost";
+        1: outcome_name = "last sample lost";
+        2: outcome_name = "earlier sample lost, searching";
+        default: outcome_name = "unexpected";
+      endcase
+      note($sformatf("burst of %0d samples: STATUS 0x%01h, %s", burst, after_burst, outcome_name));
+
+      // The first of each outcome is checked against the case, the others by STATUS alone
+      if (outcome >= 0 && outcomes[outcome] == 0)
+        restart_and_check(RESTART_LINES, RESTART_BEATS);
+      else begin
+        start_stream(64, 1, 0);
+        wait_stream_sent();
+        quiet(300);
+      end
+      if (outcome >= 0) begin
+        outcomes[outcome]++;
+        check_status(final_status);
+      end
+    end
+    note($sformatf("bursts: %0d lost nothing, %0d lost the sample before the sync, %0d lost earlier samples",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+      fail("the bursts did not reach all three outcomes");
   endtask
 
   // Plain sample, core and ring resets in mid-traffic, each followed at once by an access
@@ -1233,6 +1361,7 @@ module dedispersion_slice_tb;
     #(80.0 + $urandom_range(0, 20000) / 1000.0);
     ring_reset_end();
     ignore_beats();
+    expect_clear();
     ring.fill_mode = 0;
     ring.send_message(ring.request(1, 0, 16'h0009, 32'h0), id);
     ring.wait_reply(id);
@@ -1605,6 +1734,37 @@ module dedispersion_slice_tb;
     end
     stop_stream();
 
+    // Ring and sample resets released 10 ps before a clock edge, each with a transfer on the third edge
+    ring_reset_start();
+    #80;
+    @(posedge clk_ring);
+    #(ring_period - 0.01);
+    ring_reset_end();
+    ring.send_message(ring.request(1, 0, 16'h0000, 32'h0), id);
+    ring.wait_reply(id);
+    if (ring.reply_state[id] != 2'd1)
+      fail("the read on the third clk_ring edge after a release 10 ps before an edge got no reply");
+    wait_map_valid();
+    send_setup();
+    settle();
+    read_back_map();
+    smp_reset_start();
+    #80;
+    @(posedge clk_smp);
+    #(smp_period - 0.01);
+    rst_smp_n = 1'b1;
+    fork
+      restart_and_check(RESTART_LINES, RESTART_BEATS);
+      begin
+        repeat (3)
+          @(posedge clk_smp);
+        #0.1;
+        if (smp_sent != 1)
+          fail($sformatf("%0d samples went out by the third clk_smp edge after a release 10 ps before an edge",
+                         smp_sent));
+      end
+    join
+
     // Last, a clean restart checked against the case
     core_reset(80.0, 1'b0);
     wait_map_valid();
@@ -1668,6 +1828,8 @@ module dedispersion_slice_tb;
     last_beat = '0;
     hold_zero_or_last = 1'b0;
     zero_after_reset = 1'b0;
+    clear_due = 1'b0;
+    cleared = 1'b0;
     hold_free_until = 0;
     burst_number = 0;
     previous_valid = 1'b0;
@@ -1687,6 +1849,7 @@ module dedispersion_slice_tb;
     latency_steady = 1'b0;
     latency_base = 0;
     latency_max = 0;
+    burst_latency = 0;
     armed_core = 1'b0;
     for (int s = 0; s < 8; s++)
       latency_delay[s] = 0;
