@@ -15,9 +15,9 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_NETLIST ?= $(CHECKS_DIR)/layout.v
 
 .PHONY: checks clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x \
-	reset-x-netlist scan-sim engine-assertions shift-hold-proof
+	reset-x-netlist scan-sim engine-assertions shift-hold-proof reset-release
 checks: clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist scan-sim \
-	engine-assertions shift-hold-proof
+	engine-assertions shift-hold-proof reset-release
 
 # Kit cell models and the layout's netlist
 $(CHECKS_DIR)/cells.v: scripts/cell_models.py
@@ -37,6 +37,11 @@ clock-report: $(CHECKED_DEF) $(SCAN_CHAINS) flow/clock_skew.tcl
 		--lef-dir $(LEF_DIR) --sdc $(FUNC_SDC) --tcl flow/clock_arrivals.tcl --timer "$(PNR_RUN)" \
 		--skew-tcl flow/clock_skew.tcl --scan-sdc $(SCAN_SDC) --scan-chains $(SCAN_CHAINS) \
 		--out-dir $(CHECKS_DIR)/clock --report $(CHECKS_DIR)/clock_report.rst
+
+# A reset pin that rises before a clock edge is taken by that edge, at every corner
+reset-release: $(CHECKED_DEF)
+	$(PYTHON) scripts/reset_release.py --def $(CHECKED_DEF) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+		--tcl scripts/reset_release.tcl --timer "$(PNR_RUN)" --out-dir $(CHECKS_DIR)/release
 
 # Flops behind the regional gates, and SLVT cells
 gated-share: $(CHECKED_DEF)
