@@ -94,11 +94,12 @@ module scan_shift_tb;
     end
   end
 
-  // Functional clocks held still, resets released, shift mode
+  // Functional clocks held high, so a clock mux that let one through would stop its flops, then resets
+  // released and shift mode
   initial begin
-    clk_core = 1'b0;
-    clk_smp = 1'b0;
-    clk_ring = 1'b0;
+    clk_core = 1'b1;
+    clk_smp = 1'b1;
+    clk_ring = 1'b1;
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     rst_ring_n = 1'b1;
