@@ -259,6 +259,63 @@ def saturation():
     write_case("saturation", words, model.setup_messages(registers), {"expected.hex": beats}, notes)
 
 
+def rotation():
+    count = samples_for(7)
+    # Subband 0 reads input samples 1,536f - 352 to 1,536f + 1,791 for frame f, so frames 1, 3, 5 and 7 each lie
+    # inside one segment: DC at -2048, DC at +2047, then a full-scale square wave turning at +1/32 of the
+    # sample rate (bin 64 of subband 0) and the same wave negated
+    switches = [3800, 6860, 9930]
+    n = np.arange(count)
+    turn = 2 * np.pi * n / 32 + np.pi / 8
+    wave_re = np.where(np.cos(turn) >= 0, FULL_SCALE, -FULL_SCALE - 1)
+    wave_im = np.where(np.sin(turn) >= 0, FULL_SCALE, -FULL_SCALE - 1)
+    re = np.full(count, -FULL_SCALE - 1, dtype=np.int64)
+    im = np.full(count, -FULL_SCALE - 1, dtype=np.int64)
+    re[switches[0]:] = FULL_SCALE
+    im[switches[0]:] = FULL_SCALE
+    re[switches[1]:] = wave_re[switches[1]:]
+    im[switches[1]:] = wave_im[switches[1]:]
+    re[switches[2]:] = np.clip(-wave_re[switches[2]:], -FULL_SCALE - 1, FULL_SCALE)
+    im[switches[2]:] = np.clip(-wave_im[switches[2]:], -FULL_SCALE - 1, FULL_SCALE)
+    words = words_from(re, im, grid_syncs(0, count))
+    frames = frame_list(1, 7)
+    check_single_stream(words, frames)
+
+    # Bin 0 is turned by 1/8 turn onto the imaginary axis, and bin 64 onto the negative imaginary axis in frame 5
+    registers = registers_with(1)
+    registers.chirp[0, 0] = 0x2000
+    plain = model.run_stream(*model.stream_samples(words), registers, [(5, 0)], keep_stages=True)
+    forward_re, forward_im = plain["stages"][(5, 0)]["forward"][-1]
+    address = model.REVERSED[64]
+    angle = np.angle(complex(forward_re[address], forward_im[address])) / (2 * np.pi)
+    registers.chirp[0, 64] = int(round((0.75 - angle) * 65536)) % 65536
+    result = model.run_stream(*model.stream_samples(words), registers, frames, keep_stages=True)
+
+    # Each of the four must pass one end of the 16-bit range on Q before the saturation
+    peaks = []
+    for frame, k in ((1, 0), (3, 0), (5, 64), (7, 64)):
+        forward_re, forward_im = result["stages"][(frame, 0)]["forward"][-1]
+        spectrum_im = result["stages"][(frame, 0)]["spectrum"][1]
+        address = model.REVERSED[k]
+        cos, sin = model.rotation_factor(model.bin_phases(registers.chirp[0], 0))
+        exact = int(model.rnd(forward_re[address] * sin[k] + forward_im[address] * cos[k], 15))
+        peaks.append((frame, k, int(forward_re[address]), int(forward_im[address]), exact, int(spectrum_im[address])))
+    for (frame, k, re0, im0, exact, saturated), sign in zip(peaks, (-1, 1, -1, 1)):
+        assert sign * exact > 32767 + (sign < 0) and saturated == (32767 if sign > 0 else -32768), peaks
+    notes = [
+        f"Full-scale input in four segments: DC at -2048 on I and Q up to sample {switches[0] - 1}, DC at +2047",
+        f"up to {switches[1] - 1}, a square wave of +/-2047 turning at +1/32 of the sample rate up to",
+        f"{switches[2] - 1}, and the same wave negated. CHIRP[0][0] = 0x{registers.chirp[0, 0]:04x} and "
+        f"CHIRP[0][64] = 0x{registers.chirp[0, 64]:04x}",
+        "turn bins 0 and 64 of subband 0 onto the imaginary axis beyond the 16-bit range, so the spectral",
+        "multiply saturates them (bin 0 in the first rotator, bin 64 in the second):",
+    ]
+    notes += [f"frame ({frame}, 0): bin {k} = ({re0}, {im0}), turned {exact} on Q, saturated to {saturated}."
+              for frame, k, re0, im0, exact, saturated in peaks]
+    notes.append("Frames 2, 4 and 6 read across a change. No delay or step. CONTROL.enable = 1.")
+    write_case("rotation", words, model.setup_messages(registers), {"expected.hex": result["beats"]}, notes)
+
+
 def delay():
     rng = np.random.default_rng(1003)
     count = samples_for(4)
@@ -370,6 +427,7 @@ def main():
     workload()
     tones()
     saturation()
+    rotation()
     delay()
     ramp()
     sync()
