@@ -11,6 +11,7 @@ module dedispersion_slice_tb;
   localparam int BURST_BEATS = 48;
   localparam int FRAME_SPACING_LIMIT = 640;
   localparam int LATENCY_LIMIT = 12000;
+  localparam int LATENCY_NOMINAL = 7879;
 
   // A restart stream of 4,660 samples gives frame 1 of every subband and can't give frame (2, 0),
   // whose window ends at sample 4,863 less eight times DELAY[0]
@@ -18,8 +19,8 @@ module dedispersion_slice_tb;
   localparam int RESTART_BEATS = 8 * BURST_BEATS;
 
   // Lengths of the bursts that lose samples ahead of a sync sample
-  localparam int LOSS_BURST_FIRST = 42;
-  localparam int LOSS_BURST_LAST = 54;
+  localparam int LOSS_BURST_FIRST = 40;
+  localparam int LOSS_BURST_LAST = 64;
 
   localparam int SMP_IDLE = 0;
   localparam int SMP_STREAM = 1;
@@ -364,7 +365,7 @@ module dedispersion_slice_tb;
   endtask
 
   // Latency of each lane of a beat. It must repeat in every frame for each subband and output offset, and at
-  // the nominal rate it falls by 32 cycles a lane and 127 a beat from that of the burst's first sample.
+  // the nominal rate it is 7,879 cycles at offset 0 and falls by 32 cycles a lane and 127 a beat from there.
   task automatic measure_latency(input logic [155:0] beat);
     int time_index;
     int sample;
@@ -401,6 +402,9 @@ module dedispersion_slice_tb;
         if (latency_high[subband][offset] - latency_low[subband][offset] > 1)
           fail($sformatf("latency of subband %0d offset %0d moved from %0d to %0d cycles", subband, offset,
                          latency_low[subband][offset], latency_high[subband][offset]));
+        if (offset == 0 && smp_rate == 1.0 && (latency > LATENCY_NOMINAL + 1 || latency < LATENCY_NOMINAL - 1))
+          fail($sformatf("latency %0d cycles at offset 0 of beat %s, not %0d at the nominal rate", latency,
+                         beat_name(beat), LATENCY_NOMINAL));
         expected = burst_latency - 32 * offset + offset / 4;
         if (smp_rate == 1.0 && (latency > expected + 1 || latency < expected - 1))
           fail($sformatf("latency %0d cycles at offset %0d of beat %s, but %0d at offset 0 of its burst", latency,
@@ -941,10 +945,16 @@ module dedispersion_slice_tb;
     check_status(4'hc);
   endtask
 
-  // Tones with idle input cycles, then a restart into input that drives the subband samples to saturation
+  // Tones with idle input cycles, then restarts into input that saturates the subband samples and then the
+  // spectral multiply
   task automatic test_tones();
     run_stream_case("tones", 6);
-    load_case("saturation");
+    restart_case("saturation");
+    restart_case("rotation");
+  endtask
+
+  task automatic restart_case(input string name);
+    load_case(name);
     fresh_stream();
     send_setup();
     settle();
@@ -1107,6 +1117,29 @@ module dedispersion_slice_tb;
       ring.send_message(ring.request(0, 0, address, $urandom()), id);
       ring.send_message(ring.request(1, 0, address, $urandom()), id);
     end
+
+    // Every unmapped address one bit away from the first and last of each register group
+    for (int group = 0; group < 8; group++) begin
+      logic [15:0] base;
+      case (group)
+        0: base = 16'h0000;
+        1: base = 16'h0001;
+        2: base = 16'h0008;
+        3: base = 16'h000f;
+        4: base = 16'h0010;
+        5: base = 16'h0017;
+        6: base = 16'h0800;
+        default: base = 16'h0fff;
+      endcase
+      for (int b = 0; b < 16; b++) begin
+        logic [15:0] address;
+        address = base ^ (16'h0001 << b);
+        if (ring.area_of(address) == ring.AREA_NONE) begin
+          ring.send_message(ring.request(0, 0, address, $urandom()), id);
+          ring.send_message(ring.request(1, 0, address, $urandom()), id);
+        end
+      end
+    end
     check_status(4'h8);
 
     // Messages for other slices, replies and cut messages pass unchanged
@@ -1143,6 +1176,17 @@ module dedispersion_slice_tb;
       ring.send_message(ring.request(1, 0, 16'h0800 + 16'(i), 32'h0), id);
     ring.wait_idle();
     check_status(4'h8);
+
+    // A phase written as the last access before a minimum core reset reads back 0 every time after it
+    ring.write(16'h0a05, 32'h1234);
+    ring.wait_idle();
+    repeat (50)
+      @(posedge clk_ring);
+    core_reset(80.0, 1'b0);
+    wait_map_valid();
+    for (int i = 0; i < 3; i++)
+      ring.read(16'h0a05, data, error);
+    ring.wait_idle();
   endtask
 
   task automatic test_smp_fast();
@@ -1214,86 +1258,102 @@ module dedispersion_slice_tb;
     lost_before_sync();
   endtask
 
-  // A locked stream loses samples to a burst at four times the rate that ends just before a sync sample. The
-  // burst length is swept so that it loses nothing, only its last sample (the gap mark then falls on the sync
-  // sample) or earlier samples (the gap mark falls on a sample without sync, and the stream searches again).
-  // In every case the sync sample must become sample 0 of the new stream.
+  // A locked stream meets a burst at four times the rate, then a pause and a sync sample. Bursts grow until one
+  // loses a sample, which at first is only its last one, so the gap mark falls on the sync sample. That burst is
+  // sent again with one sample without sync after it, which takes the gap mark, and the stream must then read
+  // as searching until the sync sample. In every case the sync sample must become sample 0 of the new stream.
   task automatic lost_before_sync();
+    int outcome;
+    int outcomes [3];
+    int burst;
+    outcomes = '{0, 0, 0};
+    burst = LOSS_BURST_FIRST;
+    outcome = 0;
+    while (outcome <= 0 && burst <= LOSS_BURST_LAST) begin
+      loss_case(burst, 1'b0, outcomes, outcome);
+      if (outcome > 0)
+        loss_case(burst, 1'b1, outcomes, outcome);
+      burst++;
+    end
+    note($sformatf("bursts: %0d lost nothing, %0d put the gap mark on the sync sample, %0d on a sample before it",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+      fail("the bursts did not reach all three outcomes");
+  endtask
+
+  task automatic loss_case(input int burst, input logic filler, inout int outcomes [3], output int outcome);
     logic [31:0] data;
     logic error;
     logic [3:0] after_burst;
     logic [3:0] final_status;
-    int outcome;
-    int outcomes [3];
     string outcome_name;
-    outcomes = '{0, 0, 0};
-    for (int burst = LOSS_BURST_FIRST; burst <= LOSS_BURST_LAST; burst++) begin
-      core_reset(80.0, 1'b0);
-      wait_map_valid();
-      smp_reset_start();
-      #80;
-      rst_smp_n = 1'b1;
-      repeat (4)
-        @(posedge clk_smp);
-      expect_nothing();
+    core_reset(80.0, 1'b0);
+    wait_map_valid();
+    smp_reset_start();
+    #80;
+    rst_smp_n = 1'b1;
+    repeat (4)
+      @(posedge clk_smp);
+    expect_nothing();
 
-      // Locked on a sync sample, 100 more samples, then the burst, all without sync marks
-      smp_strip_sync = 1'b1;
-      start_stream(101 + burst, 1, 0);
-      while (smp_sent < 101)
-        @(posedge clk_smp);
-      set_smp_rate(4.0);
+    // Locked on a sync sample, 100 more samples, then the burst, all without sync marks
+    smp_strip_sync = 1'b1;
+    start_stream(101 + burst, 1, 0);
+    while (smp_sent < 101)
+      @(posedge clk_smp);
+    set_smp_rate(4.0);
+    wait_stream_sent();
+    set_smp_rate(1.0);
+    quiet(200);
+    if (filler) begin
+      smp_end = 102 + burst;
       wait_stream_sent();
-      set_smp_rate(1.0);
-      smp_strip_sync = 1'b0;
       quiet(200);
-      ring.status_care = 3'b000;
-      ring.read(16'h0001, data, error);
-      after_burst = data[3:0];
-      case (after_burst)
-        4'hc: begin
-          outcome = 0;
-          final_status = 4'he;
-        end
-        4'hd: begin
-          outcome = 1;
-          final_status = 4'hf;
-        end
-        4'h9: begin
-          outcome = 2;
-          final_status = 4'hd;
-        end
-        default: begin
-          outcome = -1;
-          final_status = 4'hx;
-          fail($sformatf("STATUS 0x%01h after a burst of %0d samples", after_burst, burst));
-        end
-      endcase
-      case (outcome)
-        0: outcome_name = "nothing lost";
-        1: outcome_name = "last sample lost";
-        2: outcome_name = "earlier sample lost, searching";
-        default: outcome_name = "unexpected";
-      endcase
-      note($sformatf("burst of %0d samples: STATUS 0x%01h, %s", burst, after_burst, outcome_name));
-
-      // The first of each outcome is checked against the case, the others by STATUS alone
-      if (outcome >= 0 && outcomes[outcome] == 0)
-        restart_and_check(RESTART_LINES, RESTART_BEATS);
-      else begin
-        start_stream(64, 1, 0);
-        wait_stream_sent();
-        quiet(300);
-      end
-      if (outcome >= 0) begin
-        outcomes[outcome]++;
-        check_status(final_status);
-      end
     end
-    note($sformatf("bursts: %0d lost nothing, %0d lost the sample before the sync, %0d lost earlier samples",
-                   outcomes[0], outcomes[1], outcomes[2]));
-    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
-      fail("the bursts did not reach all three outcomes");
+    smp_strip_sync = 1'b0;
+    ring.status_care = 3'b000;
+    ring.read(16'h0001, data, error);
+    after_burst = data[3:0];
+    case (after_burst)
+      4'hc: begin
+        outcome = 0;
+        final_status = 4'he;
+        outcome_name = "nothing lost";
+      end
+      4'hd: begin
+        outcome = 1;
+        final_status = 4'hf;
+        outcome_name = "gap mark pending for the sync sample";
+      end
+      4'h9: begin
+        outcome = 2;
+        final_status = 4'hd;
+        outcome_name = "gap mark taken before the sync sample, searching";
+      end
+      default: begin
+        outcome = -1;
+        final_status = 4'hx;
+        outcome_name = "unexpected";
+        fail($sformatf("STATUS 0x%01h after a burst of %0d samples", after_burst, burst));
+      end
+    endcase
+    note($sformatf("burst of %0d samples%s: STATUS 0x%01h, %s", burst, filler ? " and one more" : "",
+                   after_burst, outcome_name));
+    if (filler && outcome != 2)
+      fail("the sample after a burst that lost samples did not restart the search");
+
+    // The first of each outcome is checked against the case, the others by STATUS alone
+    if (outcome >= 0 && outcomes[outcome] == 0)
+      restart_and_check(RESTART_LINES, RESTART_BEATS);
+    else begin
+      start_stream(64, 1, 0);
+      wait_stream_sent();
+      quiet(300);
+    end
+    if (outcome >= 0) begin
+      outcomes[outcome]++;
+      check_status(final_status);
+    end
   endtask
 
   // Plain sample, core and ring resets in mid-traffic, each followed at once by an access
@@ -1456,8 +1516,11 @@ module dedispersion_slice_tb;
     resend_cycles = -1;
     for (int i = 0; i < 60 && resend_cycles < 0; i++) begin
       ring.read(16'h0001, data, error);
-      if (!error && data[3])
+      if (!error && data[3]) begin
         resend_cycles = ring.cycle - release_cycle;
+        if (i == 0)
+          fail("map_valid was set in the first STATUS read after a core reset, before the map could be sent");
+      end
     end
     if (resend_cycles < 0)
       fail("map_valid did not return within 60 STATUS reads after a core reset");
