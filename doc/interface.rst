@@ -143,12 +143,15 @@ tolerated.
 * While locked, a sync sample at any other position (early or late) sets STATUS.sync_error and restarts the
   stream. The offending sample is then examined again as the first sample of the new search, so it becomes
   sample 0 of the new stream.
-* A sample lost to a full sample FIFO sets STATUS.overflow. The next sample written carries a gap mark, and a
-  locked stream restarts at it in the same way.
+* A sample lost to a full sample FIFO sets STATUS.overflow, and the next sample written carries a gap mark. A
+  locked stream restarts at that sample, which is examined as the first sample of the new search. It becomes
+  sample 0 only if it carries ``smp_sync``, and otherwise the slice discards samples until the next sync
+  sample. A gap-marked sync sample that the slice's count, which misses the lost samples, puts at a position
+  other than a multiple of 1,536 also sets STATUS.sync_error.
 
-A restart clears the data path (filter history, subband buffer pointers, engine and output state) and ends
-any burst in progress. It keeps the register copies. Frame set 0 of a stream is never emitted, because its
-windows reach before sample 0, so the first burst after a restart is frame 1 of subband 0.
+A restart clears the data path (filter history, subband buffer pointers, engine and output state), ends any burst
+in progress and sets the east outputs to 0. It keeps the register copies. Frame set 0 of a stream is never
+emitted, because its windows reach before sample 0, so the first burst after a restart is frame 1 of subband 0.
 
 Processing
 ----------
@@ -253,17 +256,29 @@ samples n = 32 + 4b + j of the frame in lane j, so ``out_offset`` = 4b and the t
 
 Bursts come in the order (f, 0), (f, 1), ..., (f, 7), (f + 1, 0), one every 640 core cycles within a frame
 set at the nominal sample rate. Between bursts ``out_valid`` is low and the other east outputs keep the
-values of the last beat (0 after a core reset).
+values of the last beat. Every restart of the data path sets them to 0, and they stay 0 until the next burst.
+The data path restarts after a core, sample or ring reset, while CONTROL.enable is 0, and at a misaligned sync
+or a gap mark.
 
 Latency
 ~~~~~~~
 
 The latency of an output sample with time index t in subband s is counted in clk_core cycles from the rising
 edge of ``clk_smp`` that takes input sample 8(t - D) + 7 to the rising edge of ``clk_core`` after which the beat
-that carries the sample is on the east port, less 32·D. It is constant for a subband at a given setting, apart
-from one core cycle of uncertainty in the sample FIFO crossing, and it is at most 12,000 cycles. The
-testbench reports the largest value over a run as ``FIGURE latency_cycles N``, and the largest spacing
-between the first beats of bursts of consecutive subbands of one frame set as ``FIGURE frame_cycles N``.
+that carries the sample is on the east port, less 32·D. It is given for each subband and output offset o =
+out_offset + j (lane j), and at a given setting it is the same in every frame, apart from one core cycle of
+uncertainty in the sample FIFO crossing.
+
+The latency falls through each burst, because a frame's 192 samples arrive over 192 subband sample periods and
+leave in 48 consecutive beats. At the nominal sample rate a subband sample takes 32 core cycles, so
+
+    latency(s, o) = latency(s, 0) - 32·o + floor(o / 4),
+
+which is 127 cycles less from one beat to the next. At the nominal rate latency(s, 0) is 7,879 cycles in every
+subband, so offset 4 has 7,752 and offset 191 has 1,814. The largest latency, that of offset 0, is at most
+12,000 cycles. The testbench reports the largest value over a run as ``FIGURE latency_cycles N``, and the
+largest spacing between the first beats of bursts of consecutive subbands of one frame set as ``FIGURE
+frame_cycles N``.
 
 Register ring
 -------------
@@ -330,7 +345,7 @@ Register map
    * - 0x0800 + 256s + k
      - CHIRP[s][k]
      - rw
-     - none
+     - 0 (core reset)
      - bits 15:0 chirp phase of bin k of subband s in 2^-16 turn
 
 Unused bits read as 0 and are ignored on write. A write to STATUS, a request to any other address, and a chirp
@@ -365,7 +380,9 @@ Requests that meet
    * - Filter write and engine read of one subband RAM in a cycle
      - The read goes first and the write waits in the write queue, which never overflows.
    * - Sample FIFO full when a sample arrives
-     - The sample is lost, STATUS.overflow is set, and the stream restarts at the next sample written.
+     - The sample is lost, STATUS.overflow is set, and the next sample written carries a gap mark. A locked
+       stream restarts its search at that sample, which becomes sample 0 only if it carries ``smp_sync`` (see
+       Stream alignment).
    * - Sample FIFO empty
      - The filter waits. No output is affected at a rate up to 1% above a quarter of clk_core.
    * - Chirp read and a core reset
@@ -392,18 +409,24 @@ running. Each takes effect alone as follows.
        cleared. The sample FIFO is emptied and refuses samples until the core is out of reset. Ring requests to the
        chirp table fail with the error bit from 5 clk_ring cycles after the pin falls until map_valid is set
        again. After release, the ring side sends the whole map again, and the stream is searched for once
-       map_valid and CONTROL.enable are set.
+       map_valid and CONTROL.enable are set. The map is 18 words through the crossing, each at least two
+       clk_ring cycles, so map_valid returns no sooner than 36 clk_ring cycles after the pin rises (about 55
+       with no other ring traffic).
    * - ``rst_smp_n``
-     - Clears the sample side and STATUS.overflow, empties the sample FIFO and restarts the stream. The core
-       and the register map keep their state.
+     - Clears the sample side and STATUS.overflow, empties the sample FIFO and restarts the stream, which sets
+       the east outputs to 0. The register copies, the chirp table and the register map keep their state.
    * - ``rst_ring_n``
      - Clears the ring node and returns CONTROL, DELAY and STEP to 0. Bytes that enter during the reset are
        lost, and ``ring_out_valid`` is low until bytes that entered after it reach the output. After release the
        map's reset values are sent to the core copies, which stops the stream until CONTROL.enable is set again.
 
 A transfer is accepted on the third rising edge of a clock after its reset pin rises, and on every later edge:
-a ring byte on ``clk_ring``, a sample on ``clk_smp``. No port accepts a transfer while the logic behind it is in
-reset.
+a ring byte on ``clk_ring``, a sample on ``clk_smp``. This holds however close to an edge the pin rises,
+because the pin reaches the first flop of its synchronizer well before the clock does. That flop can miss the
+rise only if the pin rises from about 110 ps after the clock's edge at the pins (the fast corner of the run 10
+layout, ``make reset-release``), and a pin that rises earlier than that after an edge is taken by the edge
+itself, so the transfer may then be accepted one edge sooner. No port accepts a transfer while the logic behind
+it is in reset.
 
 Pin order
 ---------

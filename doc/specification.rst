@@ -265,7 +265,10 @@ At the nominal rate that vector arrives 32 cycles before it is needed, so the ei
 
 The largest latency is that of output offset 0: 224 vectors of 32 cycles wait for the frame to fill (7,168),
 then the engine (640), the write latency and readout (about 80) and the filter, DFT and FIFO (about 100), which
-is about 8,000 cycles against the limit of 12,000.
+is about 8,000 cycles against the limit of 12,000. The workload run measures 7,879. Later samples of a frame
+arrived later but leave in the same burst, one beat a cycle, so at the nominal rate the latency falls by 127
+cycles a beat, to 1,814 at offset 191. Because every frame start follows the input at the same distance, the
+latency of each subband and offset repeats from frame to frame, and the testbench holds it to one cycle.
 
 Clocks and gates
 ----------------
@@ -328,10 +331,12 @@ scan flop whose SE follows the scan_en port through buffers, and the shift const
 Resets and restart
 ~~~~~~~~~~~~~~~~~~
 
-Each reset pin goes through a two-flop synchronizer in its domain, and all flops reset synchronously from
-its output because the ASAP7 scan flops have no asynchronous reset. Each crossing sees the other side's reset
-through a synchronizer, and its logic on each side is held in reset while either side is. The 80 ns minimum is
-eight clk_ring cycles, enough for the slowest synchronizer to see the pulse, for the two-stage reset
+Each reset pin goes through a two-flop synchronizer in its domain, and all flops reset synchronously from its
+output because the ASAP7 scan flops have no asynchronous reset. The pin reaches the first flop before the clock
+tree does (by 110 ps or more at every corner, ``make reset-release``), so a pin that rises before a clock edge is
+always taken by that edge, and the domain is out of reset for the third edge. Each crossing sees the other side's
+reset through a synchronizer, and its logic on each side is held in reset while either side is. The 80 ns minimum
+is eight clk_ring cycles, enough for the slowest synchronizer to see the pulse, for the two-stage reset
 synchronizers of every domain, and for the core's enable flops and two gated edges.
 
 The scheduler holds the core data path in reset (dp_reset) for at least 8 cycles after the core reset, while
