@@ -130,14 +130,94 @@ argument.
      - every bench run, and ``make engine-assertions``: the workload on the unchanged RTL with no assertion
        failure, then on copies with a broken schedule (spectral items issued as inverse ones, or a readout of
        64 beats), where each assertion alone fires
+   * - C1
+     - Subband 0 at delay 0: the samples at offsets 0 and 4 were taken 128 cycles apart but leave one beat
+       apart, so the latency called constant for a subband falls by 127 cycles a beat, from about 7,900 to
+       about 1,850 within one burst, and a bench built from the text fails on the second beat.
+     - medium
+     - Text only, since bursts are the required output form. The latency is given per subband and output
+       offset, with its fall within a burst, and the largest (offset 0) is the figure held to 12,000.
+     - every stream run: each lane's latency must repeat per subband and offset within one cycle, and at the
+       nominal rate be 7,879 cycles at offset 0 in every subband and fall from there by 32 cycles a lane and
+       127 a beat. The workload run gives 7,879, 7,752 and 1,814 cycles at offsets 0, 4 and 191, and
+       ``latency_cycles`` stays 7,879. With the slope taken as 32 cycles an offset the check fails at offset 8.
+   * - C2
+     - A burst ends at frame 5, subband 3, offset 188, then a misaligned sync, CONTROL.enable falling or
+       ``rst_smp_n`` alone restarts the data path, and the east outputs become 0, while the text kept them at
+       the last beat except after a core reset.
+     - low
+     - Text only. Every restart of the data path sets the east outputs to 0, as the output registers are part
+       of the cleared data path, and the ``rst_smp_n`` row says so.
+     - ``sync``, ``early``, ``overflow``, ``reset_alone``, ``reset_sweep``: after every restart the outputs must
+       read 0 before the new stream's first burst (it fails on a copy of the RTL whose output registers keep
+       their values)
+   * - C3
+     - Sample 700 of a locked stream is lost to a full FIFO and 701 arrives with the gap mark and smp_sync
+       low. The table of requests that meet restarted the stream at 701, while the alignment rules discard it
+       and wait for the next sync.
+     - low
+     - Text only, as the RTL follows the alignment rules. The search restarts at the gap-marked sample, which
+       becomes sample 0 only if it carries smp_sync, and a gap-marked sync at a misaligned count also sets
+       sync_error.
+     - ``overflow``: bursts at four times the rate, each after a locked stream and before a pause and a sync
+       sample, grow from 40 samples until one loses a sample. That one puts the gap mark on the sync sample
+       (sample 0, sync_error set), and sent again with one sample without sync after it, the gap mark falls
+       there and STATUS.locked reads 0 until the sync (the reviewer's case). The first of each outcome is
+       checked against the case from the sync sample. It fails on a copy of the RTL that locks at a
+       gap-marked sample, and reached all outcomes with six seeds and eight preamble lengths.
+   * - C4
+     - CHIRP[2][5] is written, ``rst_core_n`` pulses for 80 ns, and the phase reads back 0 every time, while
+       the register map gave no reset value.
+     - low
+     - Text only. The reset value is 0 after a core reset, which clears the table in 256 cycles.
+     - ``chirp_table``: the reviewer's case, CHIRP[2][5] = 0x1234 as the last access before an 80 ns core reset,
+       read back three times, and the whole table read back after a longer one, where the ring agent expects
+       0 for every phase. It fails when the crossing repeats its last word after a reset (mutant 96 of draw
+       1).
+   * - C5
+     - ``rst_ring_n`` rises 10 ps before a ``clk_ring`` edge, inside the first synchronizer flop's setup
+       window, so the ring node leaves reset an edge late and a byte on the third edge is lost. Simulation
+       can't show it.
+     - low
+     - None in the design, because the case does not arise. The clock reaches each first synchronizer flop
+       110 ps or more after its reset pin does, so a pin that rises before an edge is taken by it. The
+       interface now states this, and a check holds it on the layout.
+     - ``make reset-release`` on the run 10 layout: the first flop can miss a rise only from 110 to 154 ps
+       (rst_core_n at FF) up to 219 to 300 ps (rst_ring_n at SS) after the clock's edge at the pins. Asked for
+       a 150 ps margin, the check fails. ``reset_sweep`` releases both pins 10 ps before an edge with a transfer
+       on the third edge.
+   * - P3
+     - Found while tracing surviving mutants: nothing in the interface bounded how soon map_valid returns
+       after a core reset, so a slice that set it before the map had been sent passed every run.
+     - low
+     - Text only. The map is 18 words through the crossing, each at least two ``clk_ring`` cycles, so
+       map_valid returns no sooner than 36 cycles after the pin rises (about 55 with no other traffic).
+     - ``reset_core``: the first STATUS read after a core reset, sampled within about 5 cycles, must show
+       map_valid 0. It fails on mutant 10 of draw 2 (map_final inverted).
+
+Rows C1 to C5 come from a second reading of the changed interface and plan, with nothing run. The reader also
+worked these cases through and found them sound: the frame scheduling with the 20-sample stagger at nominal
+and 1% fast ``clk_smp``, the subband buffer's occupancy and write queue, the engine's dependency margins with
+L = 14, the time-order readout through the banks' upper halves, the signed ramp offsets, the sync search, the
+ring priority and holding register, the 80 ns resets, and the transform clock-off share. The runs named in
+these rows passed in the bench check of sign-off (``signoff run --only design,bench``) at the commit that
+added them.
 
 Surviving mutants
 -----------------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic with its default seed. The
-benches catch 27 and 15 of them (bars 26 and 14). The check's own proof did not settle the survivors within
-its time, so each was traced by hand, and the table gives what it changes and why no run sees it. The figures and numbers are from the function check of the bench with the
-chirp read sweep (``signoff run --only lock,design,bench,coverage,mutants``).
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, with its default seed
+unless ``--seed`` names another. The bars are 26 and 14. The check's own proof did not settle the survivors
+below within its time, so each was traced by hand, and the table gives what it changes and why no run fails.
+A number alone is a mutant of the default draw, and "n/N" is mutant N of the draw with seed n. The default
+draw's figures (27 and 15 caught) are from the function check of the bench with the chirp read sweep and did
+not change with the tests added for rows C1 to C5 and for the other draws. Those draws are recorded in
+``runs/11_mutant_draws.rst``, and the survivors listed here are those left after the added tests.
+
+Four survivors act only in scan shift, which the RTL can't show because its flops have no scan inputs
+before the chains are stitched in the layout. For each, the same change was made at the cell pin in a copy
+of the run 10 layout's netlist and ``make scan-sim`` was run on it, with the functional clocks held high. The
+unchanged netlist passes.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +232,10 @@ chirp read sweep (``signoff run --only lock,design,bench,coverage,mutants``).
        and bit 2 never changes the result.
    * - 20
      - output gate: scan enable inverted
-     - The output gate stays on, so only power changes.
+     - In functional mode the gate is forced on, so only power changes. In scan shift the gate then follows
+       its enable flop, which is itself shifting, and the output region's flops miss edges. With an
+       inverter put at the gate's SE pin of the layout netlist, ``make scan-sim`` fails on chain 6 (180 of
+       257 bits wrong).
    * - 29
      - scheduler: output window reset to 8 instead of 0
      - The output gate stays on for 8 more cycles after a reset, so only power changes.
@@ -173,3 +256,89 @@ chirp read sweep (``signoff run --only lock,design,bench,coverage,mutants``).
    * - 109
      - polyphase filter: history read enable stuck at 1
      - The extra reads are not used by any output, so only power changes.
+   * - 1/16
+     - working bank 1 written on the falling edge of the transform clock
+     - Equivalent at the ports. The write lands half a cycle early, and no read is issued in the cycle that
+       writes its word: every read comes at least a cycle after the write it needs (schedule proof), and
+       the readout reads only the upper halves, which the first pass's masked writes leave alone.
+   * - 1/24
+     - ring clock mux: scan clock input stuck at 1
+     - Scan shift only. With that pin tied high, ``make scan-sim`` fails on chain 7 (257 of 257 bits).
+   * - 1/91
+     - sample FIFO: macro written while the write side is in reset
+     - The write pointer is held at 0 in reset, so the word written there is overwritten by the first
+       sample after the reset before the read side can see it.
+   * - 1/93
+     - scheduler: output window reloaded in every cycle
+     - The output gate stays on, so only power changes.
+   * - 1/101
+     - scheduler: output window counter stops counting down once loaded
+     - The output gate stays on, so only power changes.
+   * - 1/109
+     - ring crossing: a copy word taken just before the crossing's reset still reaches the core copy
+     - After a core reset the copies are reset as well. After a ring reset the same reset's resend returns
+       every copy to 0 and stops the stream within about 60 ``clk_ring`` cycles, and the interface gives no
+       outcome for frames that start in between.
+   * - 1/112
+     - polyphase filter: history write address loaded in the cycles without a take
+     - Equivalent. Two takes are never in consecutive cycles, because the FIFO's head register needs two
+       cycles to refill, so the address loaded in the cycle before a take is the one the take would load.
+   * - 2/5
+     - transform engine, multiplier 3: bit 6 of the low partial sum stuck at 0
+     - Equivalent. The high partial sum is shifted left by 8 and the rounding constant is 2^14, so bits 0 to
+       7 of the final sum come from the low partial sum alone and never carry into bit 15. A copy of the RTL
+       that compared both sums saw bit 6 set in 46,536 products of the workload and no result change.
+   * - 2/13
+     - dft8: bit 5 of a shift-and-add sum stuck at 0
+     - Equivalent. The terms are shifted left by 10 or more, so bits 0 to 9 of the sum are always 0.
+   * - 2/17
+     - working bank 3: read enable stuck at 1
+     - The extra reads are not used by any output, so only power changes.
+   * - 2/23
+     - sample FIFO: bit 0 of the read pointer's synchronizer stuck at 1
+     - Not caught, still open. The write side sees the read pointer up to one word off, so full comes a word
+       early or late. Only a source faster than the interface allows fills the FIFO: the overflow run sees
+       losses start at a burst of 46 samples instead of 48 and still reaches all its outcomes. A late full
+       could overwrite the oldest unread sample without a gap mark, which no run reached.
+   * - 2/95
+     - register map: a refused chirp read is still sent to the crossing
+     - Refusals with the crossing out of reset happen only during the resend after a core reset, when the
+       table is all 0, so the read's data bytes are 0 either way and only the resend ends a few cycles
+       later.
+   * - 2/96
+     - spectral unit: the chirp port leaves a core reset in its done state
+     - It passes through its guard state to idle in two cycles, long before a chirp request can arrive
+       (map_valid returns no sooner than 36 ``clk_ring`` cycles after the reset).
+   * - 2/97
+     - register map: a register write that finds the crossing's queue busy no longer restarts the resend
+     - A register write never finds the queue busy: a queued word is taken within 4 ``clk_ring`` cycles
+       (the arbitration budget in the register map) and messages are 7 cycles apart.
+   * - 2/105
+     - polyphase filter: history read enable held at 1 in reset
+     - The extra reads are not used by any output, so only power changes.
+   * - 2/109
+     - ring node: reply entries used in turn from two instead of four
+     - Two are enough. A read's data bytes leave 13 cycles after its address byte, before the read two
+       messages later takes the same entry 14 cycles after it.
+   * - 3/15
+     - sample FIFO: macro write enable stuck at 1
+     - Not caught, still open. The macro is written in every ``clk_smp`` cycle at the write pointer, which
+       holds a free word unless the FIFO is full. It overwrites the oldest unread sample only if the source
+       idles while the FIFO is full and the filter waits, which needs a source faster than the interface
+       allows, and no run reached it (a stream checked whole after the longest burst that lost nothing
+       passed, but lost a sample at some clock phases, so it was not kept).
+   * - 3/22
+     - core clock mux: scan clock input stuck at 0
+     - Scan shift only. With that pin tied low, ``make scan-sim`` fails on all eight chains.
+   * - 3/110
+     - polyphase filter: history write lane loaded in every cycle
+     - Equivalent. The write uses it only in the cycle after the take, and it is loaded with the same value
+       at the take.
+   * - 4/6
+     - polyphase filter: the read step has no reset
+     - It is read only while the filter is reading, and every vector's start sets it to 0.
+   * - 4/21
+     - ring clock mux: select stuck at functional mode
+     - Scan shift only. The mux then ORs ``clk_ring`` into the scan clock, which the shift simulation used to
+       hide by holding the functional clocks low. They are now held high, and with the select pin tied low
+       ``make scan-sim`` fails on chain 7 (257 of 257 bits).
