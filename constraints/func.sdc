@@ -46,6 +46,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set smp_inputs [get_ports {smp_data[*] smp_valid smp_sync}]
 set_input_delay -clock clk_smp -max 1560 $smp_inputs
 set_input_delay -clock clk_smp -min 200 $smp_inputs
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+    # The layout flow times the functional mode alone, but in shift the capture flops take these pins against
+    # the trees' mean arrival, later than clk_smp's own tree. The flow opens the window 30 ps early, so that
+    # its hold repair leaves these paths enough delay for the shift mode as well.
+    set_input_delay -clock clk_smp -min 170 $smp_inputs
+}
 
 # East: output lanes and sideband on clk_core
 set core_outside [at_mean_arrival clk_core]

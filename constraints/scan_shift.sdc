@@ -47,15 +47,13 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_core_n rst_smp_n
 # Hold has no meaning for an asynchronous pin, and the synchronizers absorb any arrival.
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_ring_n}] -to [get_pins u_reset_sync_*/pin_meta*/D]
 
-# Functional inputs that shift never captures
+# Clock-domain crossings
 set functional_inputs [get_pins {u_crossing/req_meta/meta*/D u_crossing/ring_reset_meta/meta*/D u_crossing/core_value*/D
     u_crossing/ack_meta/meta*/D u_crossing/core_reset_meta/meta*/D u_crossing/ring_answer*/D
     u_fifo/*u_write_gray_sync*/meta*/D u_fifo/*u_smp_reset_sync*/meta*/D u_fifo/*u_read_gray_sync*/meta*/D
-    u_fifo/*u_core_reset_sync*/meta*/D u_regmap/*_meta/meta*/D u_capture/sample_word*/D u_capture/sample_valid*/D}]
-# In shift every flop takes SI, so these D pins are never captured in this mode: the scan flop's next state is SI
-# whenever SE is 1, and scan_en is held at 1 by case analysis here. The crossings' inputs come from other trees,
-# which reach them from clk_scan through different muxes and agree only to some tens of ps. The west capture flops
-# take the sample pins, whose window counts from the trees' mean arrival, while the sample tree clocks a little
-# after it. So hold into these inputs is left out here. The chains themselves, lockup latches included, stay fully
-# timed.
+    u_fifo/*u_core_reset_sync*/meta*/D u_regmap/*_meta/meta*/D}]
+# In shift every flop takes SI, so the functional inputs of the crossings are never captured in this mode: the
+# scan flop's next state is SI whenever SE is 1, and scan_en is held at 1 by case analysis here. The three trees
+# reach them from clk_scan through different muxes and agree only to some tens of ps, so hold into these inputs
+# is left out here. The chains themselves, lockup latches included, stay fully timed.
 set_false_path -hold -to $functional_inputs

@@ -322,9 +322,9 @@ puts "Clock balance: $delay_cells delay cells"
 # In shift all the trees hang on clk_scan and are timed together, so the sample and ring trees, which are far
 # shorter than the core trees, get delay cells ahead of their muxes' scan inputs. The functional clocks don't pass
 # them, so clk_smp keeps its short tree and the west inputs need no hold buffers against their pin-referred
-# window. The counts bring each tree's shift latency near the core trees' at SS. The ring tree stays some 25 ps
-# ahead, because in shift its flops take the ring inputs against the trees' mean arrival: one cell more left them
-# 1.6 ps of hold at FF.
+# window. In shift the flops of both trees also take their inputs against the trees' mean arrival, so the
+# sample tree stays about 60 ps and the ring tree about 25 ps ahead of the core trees at SS: one ring cell more
+# left the ring inputs 1.6 ps of hold at FF.
 proc reaches_port {net port} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} { return 1 }

@@ -146,7 +146,7 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_rounds 3
 set clock_balance_step 24.0
 set macro_branch_position 0.4
-set scan_clock_delay_cells {smp 4 ring 7}
+set scan_clock_delay_cells {smp 2 ring 7}
 set hold_margin 10
 # With no margin, repair after the tree gave slack back for area and leakage down to about 10 ps
 set setup_margin 30
