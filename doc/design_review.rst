@@ -180,11 +180,12 @@ argument.
        can't show it.
      - low
      - None in the design, because the case does not arise. The clock reaches each first synchronizer flop
-       110 ps or more after its reset pin does, so a pin that rises before an edge is taken by it. The
+       well after its reset pin does (110 ps or more on the run 10 layout, 39 ps or more on run 14's, whose
+       sample and ring trees are shorter), so a pin that rises before an edge is taken by it. The
        interface now states this, and a check holds it on the layout.
      - ``make reset-release`` on the run 10 layout: the first flop can miss a rise only from 110 to 154 ps
-       (rst_core_n at FF) up to 219 to 300 ps (rst_ring_n at SS) after the clock's edge at the pins. Asked for
-       a 150 ps margin, the check fails. ``reset_sweep`` releases both pins 10 ps before an edge with a transfer
+       (rst_core_n at FF) up to 219 to 300 ps (rst_ring_n at SS) after the clock's edge at the pins. On run 14's
+       layout the earliest opening is 39 ps (rst_ring_n at FF). Asked for a 150 ps margin, the check fails. ``reset_sweep`` releases both pins 10 ps before an edge with a transfer
        on the third edge.
    * - P3
      - Found while tracing surviving mutants: nothing in the interface bounded how soon map_valid returns
@@ -194,8 +195,45 @@ argument.
        map_valid returns no sooner than 36 cycles after the pin rises (about 55 with no other traffic).
      - ``reset_core``: the first STATUS read after a core reset, sampled within about 5 cycles, must show
        map_valid 0. It fails on mutant 10 of draw 2 (map_final inverted).
+   * - L1
+     - Found by tracing the hold repair of run 10's layout (``make hold-trace``): 1,500 of its 2,130 hold
+       buffers delay paths into macro inputs. Each macro hung on a buffer beside the register leaves, so it
+       clocked with the registers or after them, and its inputs ask for 50 ps of hold at every corner.
+     - medium
+     - Each gate or mux drives a macro branch of its own, two buffers deep, so the macros clock 40 to 80 ps
+       ahead of the registers at SS. Their inputs keep over 200 ps of setup slack.
+     - ``make hold-trace`` on run 14: 138 hold buffers on macro inputs (25 on subband write data, 109 on
+       subband address and control, 4 on bank addresses), none on bank, phase or FIFO data. ``make
+       clock-report``: clk_core 76.6 ps across every register and macro at SS.
+   * - L2
+     - clk_smp and clk_ring were balanced to clk_core for scan shift by delay cells behind their muxes, so in
+       the functional mode clk_smp reached the west capture flops 314 ps after the pin, while the west window
+       starts 200 ps after it: 259 hold buffers on the west and ring inputs.
+     - medium
+     - The shift balance moves ahead of the muxes' clk_scan inputs (2 and 7 delay cells), which the functional
+       clocks don't pass. clk_smp's insertion falls to 200 ps. The layout flow times the west pins 30 ps early,
+       so that their paths keep hold in shift, where their window counts from the trees' mean arrival.
+     - ``make hold-trace`` on run 14: 25 buffers on the west inputs, where run 10 had 234; sign-off slack in
+       both modes.
+   * - L3
+     - After the tree, setup repair with no margin gave slack back for area and leakage down to about 10 ps at
+       global route, and hold repair padded ends that already met its 10 ps margin (340 buffers in one ECO with
+       no end under the margin).
+     - low
+     - Setup repair keeps 30 ps in hand. Hold repair adds delay only at ends under the margin, and the ECO
+       repairs only when routing left one.
+     - Run 14: 255 hold buffers in all, 2 of them in the ECO.
+   * - L4
+     - Sign-off's clock skew figure read 98.9 ps on run 10: in shift, the ring tree clocked about 100 ps before
+       the sample tree's lockup latch, because clk_scan reaches the ring mux from a pin beside it and the other
+       muxes across the die. The ring flops talk to the core trees only through a lockup latch (57 ps apart).
+     - low
+     - The shift balance of row L2 brings every register within 74 ps of every other in shift, and each lockup
+       latch within 61 ps of the flops beside it.
+     - ``make clock-report`` (skew with the derates and in the shift mode), run 13 record.
 
-Rows C1 to C5 come from a second reading of the changed interface and plan, with nothing run. The reader also
+Rows L1 to L4 come from tracing the layout's repairs and clock readings (run 13). Rows C1 to C5 come from a
+second reading of the changed interface and plan, with nothing run. The reader also
 worked these cases through and found them sound: the frame scheduling with the 20-sample stagger at nominal
 and 1% fast ``clk_smp``, the subband buffer's occupancy and write queue, the engine's dependency margins with
 L = 14, the time-order readout through the banks' upper halves, the signed ramp offsets, the sync search, the

@@ -496,8 +496,7 @@ neighbours, and it must check again the following:
   must not time the three clocks as related. The crossing inside the sample FIFO macro, which takes both
   clocks, is not seen by the structural crossing check.
 * Scan shift with the chip's own ``clk_scan`` tree. In shift the three functional trees reach the crossings'
-  synchronizers some tens of ps apart, so the shift constraints leave hold into the crossing inputs out, and
-  into the west capture flops' D pins as well.
+  synchronizers some tens of ps apart, so the shift constraints leave hold into the crossing inputs out.
   ``make shift-hold-proof`` shows on the layout's netlist that every pin under that exception is the D pin of a
   scan flop, which takes SI while ``scan_en`` is high. The chip must keep ``scan_en`` high through every shift.
 * Paths through the SRAM macros, again with real timing views once they exist.

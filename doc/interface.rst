@@ -423,8 +423,8 @@ running. Each takes effect alone as follows.
 A transfer is accepted on the third rising edge of a clock after its reset pin rises, and on every later edge:
 a ring byte on ``clk_ring``, a sample on ``clk_smp``. This holds however close to an edge the pin rises,
 because the pin reaches the first flop of its synchronizer well before the clock does. That flop can miss the
-rise only if the pin rises from about 110 ps after the clock's edge at the pins (the fast corner of the run 10
-layout, ``make reset-release``), and a pin that rises earlier than that after an edge is taken by the edge
+rise only if the pin rises from about 39 ps after the clock's edge at the pins (``rst_ring_n`` at the fast
+corner of the run 14 layout, ``make reset-release``), and a pin that rises earlier than that after an edge is taken by the edge
 itself, so the transfer may then be accepted one edge sooner. No port accepts a transfer while the logic behind
 it is in reset.
 

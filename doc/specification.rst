@@ -322,9 +322,10 @@ the clk_core flops. The transform clock is off for about 15% of the cycles in th
 few cycles that each chirp access takes.
 
 In scan shift all four clocks come from clk_scan through three muxes, so the trees reach the crossings'
-synchronizers and held words some tens of ps apart. The west capture flops take the sample pins straight into D,
-and the sample pins' shift window counts from the trees' mean arrival. The shift constraints leave hold into
-both kinds of functional input out, because every flop takes SI while scan_en is 1 and none of them is captured. ``make
+synchronizers and held words some tens of ps apart. The shift constraints leave hold into those functional
+inputs out, because every flop takes SI while scan_en is 1 and none of them is captured. The west capture flops
+take the sample pins, whose shift window counts from the trees' mean arrival, so the layout flow times those pins
+30 ps early to leave their paths enough hold delay for the shift mode as well. ``make
 shift-hold-proof`` holds this on the layout netlist: each pin under that false path must be the D pin of a
 scan flop whose SE follows the scan_en port through buffers, and the shift constraints must hold scan_en at 1.
 
@@ -333,7 +334,7 @@ Resets and restart
 
 Each reset pin goes through a two-flop synchronizer in its domain, and all flops reset synchronously from its
 output because the ASAP7 scan flops have no asynchronous reset. The pin reaches the first flop before the clock
-tree does (by 110 ps or more at every corner, ``make reset-release``), so a pin that rises before a clock edge is
+tree does (by 39 ps or more at every corner of the run 14 layout, ``make reset-release``), so a pin that rises before a clock edge is
 always taken by that edge, and the domain is out of reset for the third edge. Each crossing sees the other side's
 reset through a synchronizer, and its logic on each side is held in reset while either side is. The 80 ns minimum
 is eight clk_ring cycles, enough for the slowest synchronizer to see the pulse, for the two-stage reset

@@ -1,16 +1,16 @@
 name,figure,value
 dedispersion_slice,bench_frame_cycles,640
 dedispersion_slice,bench_latency_cycles,7879
-dedispersion_slice,cell_area_um2,8197.44
+dedispersion_slice,cell_area_um2,8018.24
 dedispersion_slice,core_area_um2,30051.7
 dedispersion_slice,die_area_um2,31659
 dedispersion_slice,excepted_endpoints,258
 dedispersion_slice,exceptions,29
-dedispersion_slice,hold_slack_ns,0.010648
+dedispersion_slice,hold_slack_ns,0.009684
 dedispersion_slice,max_delays_ns,14.8828
 dedispersion_slice,period_ns,0.976562
-dedispersion_slice,power_mw,80.8252
-dedispersion_slice,setup_slack_ns,0.056666
+dedispersion_slice,power_mw,80.921
+dedispersion_slice,setup_slack_ns,0.127757
 dedispersion_slice,synth_cells,48027
 dedispersion_slice,timed_endpoints,38478
-dedispersion_slice,wire_length_um,324466
+dedispersion_slice,wire_length_um,317880
