@@ -10,3 +10,6 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09_hold_eco,2026-12-24,sign-off,56.7,0.0,10.6,0,0,16680,hold ECO on the routed design (433 buffers for 7 endpoints); SIGNOFF PASS with 28 checks and the record written
 10_make_signoff_eco,2026-12-24,sign-off,56.7,0.0,10.6,0,0,16680,make signoff from a clean build with the hold ECO stage; SIGNOFF PASS with 29 checks and the record matching run 09
 12_final_equivalence,2026-12-24,equivalence,,,,,,,make equiv-final on the layout of run 10: final netlist equal to the RTL with shift off (1709 points) and in functional mode (1717) and to the placed netlist in shift (37153); 8 chains in table order; 70 to 88 s
+11_mutant_draws,2026-12-24,mutants,,,,,,,signoff --only mutants with seeds 1 to 4 after the new tests; every draw passes its bars; survivors 2/23 and 3/15 have no test
+13_hold_at_cause,2026-12-24,sign-off timing,,,,,,,trials t1 to t14: macro clock branches and shift-only balance of clk_smp and clk_ring; hold buffers 2130 to 255
+14_make_signoff_branches,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at 9f47d39; SIGNOFF PASS with 30 checks and the record matching
