@@ -110,7 +110,7 @@ swap not included). The trial ran on the RTL as first committed. The last column
      - 48,027
 
 The layout adds the clock tree, port and scan enable buffers, repair buffers, taps and fill. The table counts
-the instances of the signed-off layout of run 10 (``make signoff`` at commit a3ecdde). ``make
+the instances of the signed-off layout of run 14 (``make signoff`` at commit 9f47d39). ``make
 instance-classes`` sorts them from their names in the final DEF, with one rule for each part, and stops on
 any instance that fits no rule. The hold buffers of the ECO are those that the routed DEF does not hold yet.
 Fill is counted apart.
@@ -123,27 +123,28 @@ Fill is counted apart.
      - Parts (instance names)
      - Instances
    * - logic
-     - synthesized gates (``_<n>_``) 38,159, gates rebuilt by setup repair (``remap<n>``) 1,006, tie cells
+     - synthesized gates (``_<n>_``) 38,030, gates rebuilt by setup repair (``remap<n>``) 1,126, tie cells
        166, scan output gates 8
-     - 39,339
+     - 39,330
    * - registers
      - scan flops 8,856 (the four gate enable flops among them), lockup latches 6
      - 8,862
    * - clock tree
      - clock muxes 6, regional gates 4, trunk buffers (``clock_spine``, ``clock_branch_*``,
-       ``clock_ungated``) 6, tree builder buffers (``clkbuf_*``) 360, macro clock buffers 13, delay cells 41,
-       clock pin buffers 4
-     - 434
+       ``clock_ungated``) 6, tree builder buffers (``clkbuf_*``) 360, macro clock buffers
+       (``clock_macro_root_<n>``, ``clock_macro_<n>``) 19, delay cells (``clock_delay_<n>``,
+       ``clock_scan_delay_<tree>_<n>``) 40, clock pin buffers 4
+     - 439
    * - port and scan enable buffers
-     - port buffers 55, scan enable tree 234
-     - 289
+     - port buffers 55, scan enable tree 292
+     - 347
    * - repair buffers
-     - setup repair (``rebuffer<n>``) 2,299, slew and capacitance repair (``load_slew<n>``) 44, hold repair at
-       the tree and global route (``hold<n>``) 1,697, hold repair in the ECO 433
-     - 4,473
+     - setup repair (``rebuffer<n>``) 1,897, slew and capacitance repair (``load_slew<n>``) 45, hold repair at
+       the tree and global route (``hold<n>``) 253, hold repair in the ECO 2
+     - 2,197
    * - standard cells
      - the five classes above
-     - 53,397
+     - 51,175
    * - taps and end caps
      - taps 1,103, end caps 5,342
      - 6,445
@@ -152,12 +153,12 @@ Fill is counted apart.
      - 12
    * - all but fill
      -
-     - 59,854
+     - 57,632
    * - fill
      - counted apart
-     - 414,382
+     - 419,899
 
-The 53,397 standard cells are the figure that sign-off reads as placed cells.
+The 51,175 standard cells are the figure that sign-off reads as placed cells.
 
 Memories
 --------
