@@ -8,14 +8,14 @@ the middle of the south edge. These notes give the chip team what it needs to pl
 block. What the ports and registers mean is in the interface specification (Interface of the dedispersion
 slice), and how the block is built is in the design plan (Dedispersion slice: design plan).
 
-Every measured figure below comes from run 10, the ``make signoff`` run at commit a3ecdde that ended in SIGNOFF
+Every measured figure below comes from run 14, the ``make signoff`` run at commit 9f47d39 that ended in SIGNOFF
 PASS. Each figure stands once, in a table, so that the tables can be brought up to date after the final run.
 Limits and budgets are the specification's and do not change with a run.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (run 10)
+.. list-table:: Outline (run 14)
    :header-rows: 1
 
    * - Item
@@ -67,7 +67,7 @@ Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to d
 is 3% of the period and hold uncertainty 8 ps. Slacks are the worst over the SS, TT and FF corners, with
 extracted parasitics and 5% OCV.
 
-.. list-table:: Functional mode, budgets and slacks (slacks from run 10)
+.. list-table:: Functional mode, budgets and slacks (slacks from run 14)
    :header-rows: 1
    :widths: 22 24 18 18 18
 
@@ -79,37 +79,37 @@ extracted parasitics and 5% OCV.
    * - ``smp_data``, ``smp_valid``, ``smp_sync`` (in)
      - ``clk_smp``, at the pin
      - 0.2 to 1.56 ns
-     - 2,129.2 (SS)
-     - 134.3 (SS)
+     - 2,272.3 (FF)
+     - 57.0 (SS)
    * - ``out_*`` (out)
      - ``clk_core``, mean arrival
      - 0 to 440 ps
-     - 230.2 (SS)
-     - 44.0 (FF)
+     - 275.0 (SS)
+     - 50.3 (FF)
    * - ``ring_in_*`` (in)
      - ``clk_ring``, mean arrival
      - 0 to 5 ns
-     - 4,078.6 (SS)
-     - 19.0 (FF)
+     - 4,229.1 (SS)
+     - 12.8 (FF)
    * - ``ring_out_*`` (out)
      - ``clk_ring``, mean arrival
      - 0 to 5 ns
-     - 4,538.9 (SS)
-     - 50.0 (FF)
+     - 4,534.9 (SS)
+     - 49.5 (FF)
    * - ``scan_in`` (in)
      - none, one core period to the first flop
      - static in this mode
-     - 737.5 (SS)
+     - 783.9 (SS)
      - not timed
    * - ``rst_core_n``, ``rst_smp_n``, ``rst_ring_n`` (in)
      - none, one period of the own domain to the synchronizer
      - asynchronous
-     - 880.4 (SS, ``rst_core_n``)
+     - 882.7 (SS, ``rst_core_n``)
      - not timed
 
 In scan shift every timed port is budgeted at half the shift period against the mean arrival of ``clk_scan``.
 
-.. list-table:: Scan shift, budgets and slacks (slacks from run 10)
+.. list-table:: Scan shift, budgets and slacks (slacks from run 14)
    :header-rows: 1
    :widths: 22 24 18 18 18
 
@@ -121,33 +121,33 @@ In scan shift every timed port is budgeted at half the shift period against the 
    * - ``scan_in`` (in)
      - ``clk_scan``, mean arrival
      - 0 to 5 ns
-     - 4,403.3 (SS)
-     - 10.6 (FF)
+     - 4,444.7 (SS)
+     - 12.4 (FF)
    * - ``scan_out`` (out)
      - ``clk_scan``, mean arrival
      - 0 to 5 ns
-     - 4,307.2 (SS)
-     - 60.9 (FF)
+     - 4,303.7 (SS)
+     - 69.5 (FF)
    * - ``smp_*`` (in)
      - ``clk_scan``, mean arrival
      - 0 to 5 ns
-     - 4,294.0 (SS)
-     - 71.8 (FF)
+     - 4,484.5 (SS)
+     - 16.3 (FF)
    * - ``ring_in_*`` (in)
      - ``clk_scan``, mean arrival
      - 0 to 5 ns
-     - 4,028.4 (SS)
-     - 41.6 (FF)
+     - 4,187.3 (SS)
+     - 15.3 (FF)
    * - ``out_*`` (out)
      - ``clk_scan``, mean arrival
      - 0 to 5 ns
-     - 4,417.9 (SS)
-     - 45.8 (FF)
+     - 4,465.3 (SS)
+     - 50.5 (FF)
    * - ``ring_out_*`` (out)
      - ``clk_scan``, mean arrival
      - 0 to 5 ns
-     - 4,587.9 (SS)
-     - 26.7 (FF)
+     - 4,554.6 (SS)
+     - 34.3 (FF)
 
 ``scan_mode`` and ``scan_en`` are held constant in each mode (0 and 0 in functional mode, 1 and 1 in shift),
 so they have no budget. Their timing around a capture cycle is left to the chip's test timing.
@@ -160,7 +160,7 @@ burst order and what the east outputs hold between bursts are given in the inter
 Output beats. There is no backpressure, so the folding block must take every beat. The latency is defined in
 the section Latency of the same specification, and the folding block's time tags assume its limit.
 
-.. list-table:: Throughput and latency (run 10, testbench run ``test=workload``)
+.. list-table:: Throughput and latency (run 14, testbench run ``test=workload``)
    :header-rows: 1
 
    * - Figure
@@ -178,9 +178,16 @@ Clocks
 
 Each clock pin drives a buffer placed at the pin. Each functional clock then passes a clock mux, which selects
 ``clk_scan`` while ``scan_mode`` is high. ``clk_core`` runs from there along a hand-built trunk in the south
-band to four regional gates and an ungated tree. The ``clk_smp`` and ``clk_ring`` trees carry delay cells that
-bring them to the latency of ``clk_core``, so that the three trees agree in scan shift, where all of them hang
-on ``clk_scan``.
+band to four regional gates and an ungated tree. Each gate or mux also drives a branch of its own, two buffers
+deep, to its SRAM macros, so the macro clock pins clock 40 to 80 ps ahead of the registers at SS. A chip-level
+run should expect this early macro clock on paths into and out of the macros.
+
+In the functional mode ``clk_smp`` and ``clk_ring`` are not balanced to ``clk_core``, and their trees are
+shorter (about 200 ps and 145 ps of insertion at SS). For scan shift, delay cells stand ahead of the
+``clk_scan`` inputs of their muxes (two for ``clk_smp``, seven for ``clk_ring``), which the functional clocks
+don't pass, so that the three trees agree when all of them hang on ``clk_scan``. The layout flow times the west
+inputs 30 ps early, so that their paths keep hold in shift, where their window counts from the trees' mean
+arrival. Sign-off times them without this margin.
 
 .. list-table:: Clock entry points
    :header-rows: 1
@@ -209,10 +216,11 @@ on ``clk_scan``.
 For chip-level balancing, the insertion delay of each clock is its arrival at the block's registers, taken from
 the clock pin. The mean arrival is the sign-off command's figure, midway between the early and the late
 arrival with derates, and it is the point from which the port budgets count. The earliest and latest arrivals
-come from the per-region clock report (Clock insertion and skew), which takes the latest rising edge at each
-register and macro clock pin without derates and reports ``clk_core`` and ``clk_smp`` only.
+come from the clock report (Clock insertion and skew), which takes the latest rising edge at each register and
+macro clock pin without derates and reports ``clk_core`` and ``clk_smp`` only. Their earliest pins are macro
+clock pins.
 
-.. list-table:: Insertion delay from the clock pin (run 10, ps)
+.. list-table:: Insertion delay from the clock pin (run 14, ps)
    :header-rows: 1
 
    * - Clock
@@ -222,62 +230,62 @@ register and macro clock pin without derates and reports ``clk_core`` and ``clk_
      - Latest
    * - ``clk_core``
      - SS
-     - 289.7
-     - 288.8
-     - 324.6
+     - 305.8
+     - 252.4
+     - 328.9
    * - ``clk_core``
      - TT
-     - 210.4
-     - 208.6
-     - 236.7
+     - 220.8
+     - 181.1
+     - 239.4
    * - ``clk_core``
-     - FF
-     - 166.7
-     - 164.4
-     - 188.7
-   * - ``clk_smp``
-     - SS
-     - 297.4
-     - 296.5
-     - 314.2
-   * - ``clk_smp``
-     - TT
-     - 219.0
-     - 219.0
-     - 230.6
-   * - ``clk_smp``
      - FF
      - 174.2
-     - 174.6
-     - 183.0
+     - 141.9
+     - 187.8
+   * - ``clk_smp``
+     - SS
+     - 191.0
+     - 127.8
+     - 200.0
+   * - ``clk_smp``
+     - TT
+     - 138.9
+     - 90.3
+     - 145.6
+   * - ``clk_smp``
+     - FF
+     - 110.4
+     - 69.8
+     - 116.2
    * - ``clk_ring``
      - SS
-     - 315.1
+     - 146.2
      -
      -
    * - ``clk_ring``
      - TT
-     - 230.9
+     - 105.9
      -
      -
    * - ``clk_ring``
      - FF
-     - 182.0
+     - 83.7
      -
      -
    * - ``clk_scan`` (scan shift)
      - SS
-     - 367.7
+     - 360.8
      -
      -
    * - ``clk_scan`` (scan shift)
      - TT
-     - 268.4
+     - 268.2
      -
      -
    * - ``clk_scan`` (scan shift)
      - FF
-     - 212.9
+     - 215.2
      -
      -
 
@@ -305,7 +313,27 @@ At power-up we expect this order:
 #. Write DELAY, STEP and the chirp table, then set CONTROL.enable.
 #. Start the sample stream. The slice locks on the first sample with ``smp_sync`` high.
 
-The register map, the effect of each reset alone and the first edge on which each port accepts a transfer are
+.. list-table:: Reset release (run 14, ``make reset-release``, ps after the clock edge at the pins)
+   :header-rows: 1
+
+   * - Reset
+     - SS, first flop may miss from / to
+     - TT
+     - FF
+   * - ``rst_core_n``
+     - 182.8 / 266.4
+     - 140.9 / 197.4
+     - 115.1 / 159.5
+   * - ``rst_smp_n``
+     - 79.5 / 149.7
+     - 64.3 / 113.2
+     - 55.5 / 92.3
+   * - ``rst_ring_n``
+     - 57.7 / 120.2
+     - 48.2 / 91.7
+     - 39.5 / 75.9
+
+A pin that rises earlier after a clock edge than the table's first figure is taken by that edge. The register map, the effect of each reset alone and the first edge on which each port accepts a transfer are
 given in the interface specification, sections Register map and Resets. The resets need no timing from the
 chip beyond a clean, glitch-free edge, because each pin is read only by its own synchronizer.
 
@@ -319,7 +347,7 @@ so a chain of an odd length delivers on ``scan_out`` the complement of what ente
 ``scan_out`` is gated by ``scan_mode`` and stays low in functional mode. ``make scan-sim`` shifts a pattern
 through every chain of the layout's netlist and compares what comes out.
 
-.. list-table:: Scan chains (run 10)
+.. list-table:: Scan chains (run 14)
    :header-rows: 1
 
    * - Chain
@@ -414,7 +442,7 @@ block add, so the limit is split between the levels. The block uses the share in
 must keep its own drop between the bumps and these feed points within the rest. A chip grid that cannot feed
 the block at these points must give us its own feed points, and the block's drop must then be analysed again.
 
-.. list-table:: Static drop and power (run 10, 0.7 V, TT, testbench run ``test=workload``)
+.. list-table:: Static drop and power (run 14, 0.7 V, TT, testbench run ``test=workload``)
    :header-rows: 1
 
    * - Rail
@@ -433,13 +461,13 @@ the block at these points must give us its own feed points, and the block's drop
      - 0.26%
      - sample FIFO macro (``u_fifo/u_ram/u_macro``)
 
-.. list-table:: Power (run 10)
+.. list-table:: Power (run 14)
    :header-rows: 1
 
    * - Figure
      - Value
    * - total power
-     - 80.8 mW
+     - 80.9 mW
    * - of which SRAM macros
      - 63.0 mW
 
