@@ -75,7 +75,7 @@ corner.
 
 The clock pins carry the block's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 The figures below are those of the arcs for a rising edge at 0 ps input slew, from ``make handoff`` on the
-layout of commit f4c0ff7 (run 10).
+layout of commit 9f47d39 (run 14), the views that are committed in ``abstract/``.
 
 .. list-table::
    :header-rows: 1
@@ -87,28 +87,28 @@ layout of commit f4c0ff7 (run 10).
      - FF min / max (ps)
    * - ``clk_core``
      - func
-     - 261.3 / 308.1
-     - 189.9 / 223.9
-     - 149.8 / 177.7
+     - 227.6 / 317.2
+     - 164.0 / 231.4
+     - 128.7 / 181.7
    * - ``clk_smp``
      - func
-     - 275.9 / 292.2
-     - 204.6 / 215.6
-     - 163.4 / 172.0
+     - 171.6 / 186.8
+     - 126.0 / 136.2
+     - 101.0 / 108.6
    * - ``clk_ring``
      - func
-     - 297.9 / 313.1
-     - 219.8 / 230.1
-     - 173.8 / 182.0
+     - 128.0 / 142.3
+     - 94.6 / 103.8
+     - 75.2 / 83.0
    * - ``clk_scan``
      - scan_shift
-     - 306.2 / 390.8
-     - 225.8 / 289.6
-     - 178.3 / 231.7
+     - 285.1 / 375.3
+     - 213.6 / 281.5
+     - 171.7 / 225.1
 
 The model writer leaves out exceptions given with ``-to`` or ``-through``, and says so in its log. The reset
 pins are hit by this. In the models, ``rst_core_n``, ``rst_smp_n`` and ``rst_ring_n`` have ordinary setup and
-hold checks against their domain's clock (at SS, ``rst_core_n`` needs about 244 ps of hold),
+hold checks against their domain's clock (at SS, ``rst_core_n`` needs about 254 ps of hold),
 where the SDC bounds them by one period and sets no hold. The chip-level run should give these pins the
 boundary SDC's exceptions. The ``func`` models have no arcs on ``scan_out``, since that mode puts no budget on
 it. The ``scan_shift`` models time it.

@@ -513,8 +513,9 @@ The block was signed off with its neighbours modelled by the port budgets. A chi
 neighbours, and it must check again the following:
 
 * Hold at every port with the real clock arrivals on both sides. The block's hold margins at the ports are in
-  the port tables. The thinnest are at ``ring_in_*`` and ``out_*`` in functional mode and at ``scan_in`` in
-  shift, each against a minimum delay of 0 at the mean clock arrival.
+  the port tables. The thinnest are at ``ring_in_*`` (12.8 ps) in functional mode and at ``scan_in``
+  (12.4 ps), ``ring_in_*`` (15.3 ps) and ``smp_*`` (16.3 ps) in shift, all at FF and against a minimum delay
+  of 0 at the mean clock arrival.
 * The east outputs with their real load. The block was timed with 5 fF on each output, while the folding block
   is two slices away, so the chip must buffer those nets and fit the wire into the 440 ps budget.
 * The crossings. Samples cross from ``clk_smp`` to ``clk_core`` in the sample FIFO (Gray pointers through
