@@ -14,3 +14,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13_hold_at_cause,2026-12-24,sign-off timing,,,,,,,trials t1 to t14: macro clock branches and shift-only balance of clk_smp and clk_ring; hold buffers 2130 to 255
 14_make_signoff_branches,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at 9f47d39; SIGNOFF PASS with 30 checks and the record matching
 15_release,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,signoff --release on the run 14 layout (inputs of 9f47d39); SIGNOFF PASS with 30 checks and the record matching
+17_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 1 to 4 on the run 14 layout; 0 judged markers in each; 164 of 325 windows covered with the default draw
