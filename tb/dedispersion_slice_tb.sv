@@ -22,6 +22,15 @@ module dedispersion_slice_tb;
   localparam int LOSS_BURST_FIRST = 40;
   localparam int LOSS_BURST_LAST = 64;
 
+  // Bursts that fill the sample FIFO: eight starts, one in each branch of a vector, inside the windows of
+  // frame 1 of subbands 0 and 1 and clear of the sync sample at 1,536
+  localparam int FULL_START_FIRST = 1600;
+  localparam int FULL_START_STEP = 9;
+  localparam int FULL_STARTS = 8;
+  localparam int FULL_BURST_FIRST = 48;
+  localparam int FULL_BURST_SHORTEST = 16;
+  localparam int FULL_TRIALS = 6;
+
   localparam int SMP_IDLE = 0;
   localparam int SMP_STREAM = 1;
 
@@ -1256,6 +1265,7 @@ module dedispersion_slice_tb;
     check_status(4'h8);
 
     lost_before_sync();
+    full_without_loss();
   endtask
 
   // A locked stream meets a burst at four times the rate, then a pause and a sync sample. Bursts grow until one
@@ -1354,6 +1364,129 @@ module dedispersion_slice_tb;
       outcomes[outcome]++;
       check_status(final_status);
     end
+  endtask
+
+  // Bursts at four times the rate at eight stream positions. Each trial is judged by STATUS.overflow alone:
+  // a burst that lost nothing must leave the stream whole, and one that lost a sample must follow the gap rules.
+  // At each position the length moves down after a loss and up after none, until a burst that lost nothing
+  // is one sample shorter than one that lost a sample. The FIFO is then full, or one word short of it.
+  task automatic full_without_loss();
+    int burst;
+    int longest_kept;
+    int shortest_lost;
+    int boundaries;
+    int outcomes [3];
+    logic lost;
+    logic sync_error;
+    outcomes = '{0, 0, 0};
+    boundaries = 0;
+    burst = FULL_BURST_FIRST;
+    sync_error = 1'b1;
+    for (int k = 0; k < FULL_STARTS; k++) begin
+      int start;
+      start = FULL_START_FIRST + k * FULL_START_STEP;
+      longest_kept = -1;
+      shortest_lost = -1;
+      for (int trial = 0; trial < FULL_TRIALS && !(longest_kept >= 0 && shortest_lost == longest_kept + 1);
+           trial++) begin
+        full_trial(start, burst, outcomes, sync_error, lost);
+        if (lost) begin
+          if (shortest_lost < 0 || burst < shortest_lost)
+            shortest_lost = burst;
+          burst--;
+        end else begin
+          if (burst > longest_kept)
+            longest_kept = burst;
+          burst++;
+        end
+        if (burst < FULL_BURST_SHORTEST)
+          break;
+      end
+      if (longest_kept >= 0 && shortest_lost == longest_kept + 1) begin
+        boundaries++;
+        burst = shortest_lost;
+      end
+      note($sformatf("burst at sample %0d: longest without loss %0d, shortest with a loss %0d", start, longest_kept,
+                     shortest_lost));
+    end
+    note($sformatf("full FIFO: %0d of %0d starts kept the longest burst whole; %0d trials lost nothing, %0d lost",
+                   boundaries, FULL_STARTS, outcomes[0], outcomes[1] + outcomes[2]));
+    if (2 * boundaries < FULL_STARTS)
+      fail($sformatf("only %0d of %0d starts reached a burst without loss next to one with a loss", boundaries,
+                     FULL_STARTS));
+  endtask
+
+  task automatic full_trial(input int start, input int burst, inout int outcomes [3], inout logic sync_error,
+                            output logic lost);
+    logic [31:0] data;
+    logic error;
+    logic [3:0] after_burst;
+    logic [3:0] final_status;
+
+    // sync_error needs a core reset, and overflow a sample reset
+    if (sync_error) begin
+      core_reset(80.0, 1'b0);
+      wait_map_valid();
+      sync_error = 1'b0;
+    end
+    smp_reset_start();
+    #80;
+    rst_smp_n = 1'b1;
+    repeat (4)
+      @(posedge clk_smp);
+    expect_nothing();
+
+    // Nominal rate up to the start, then the burst and a pause long enough to empty the FIFO
+    start_stream(start + burst, 1, 0);
+    while (smp_sent < start)
+      @(posedge clk_smp);
+    set_smp_rate(4.0);
+    wait_stream_sent();
+    set_smp_rate(1.0);
+    quiet(300);
+    ring.status_care = 3'b000;
+    ring.read(16'h0001, data, error);
+    after_burst = data[3:0];
+    lost = after_burst[0];
+
+    // Nothing lost: the rest of the case follows and every beat of frame 1 must match
+    if (after_burst == 4'hc) begin
+      outcomes[0]++;
+      spacing_check = 1'b0;
+      latency_steady = 1'b0;
+      expect_stream(RESTART_BEATS, 1, 0);
+      smp_end = RESTART_LINES;
+      wait_stream_sent();
+      wait_beats_done(14000);
+      quiet(1500);
+      check_status(4'hc);
+      note($sformatf("burst of %0d samples at sample %0d: nothing lost, stream whole", burst, start));
+      return;
+    end
+
+    // A loss: the case sent again from its sync sample takes the gap mark or ends the search
+    if (after_burst == 4'hd) begin
+      outcomes[1]++;
+      final_status = 4'hf;
+      sync_error = 1'b1;
+    end else if (after_burst == 4'h9) begin
+      outcomes[2]++;
+      final_status = 4'hd;
+    end else begin
+      fail($sformatf("STATUS 0x%01h after a burst of %0d samples at sample %0d", after_burst, burst, start));
+      sync_error = 1'b1;
+      lost = 1'b1;
+      return;
+    end
+    if (outcomes[1] + outcomes[2] == 1)
+      restart_and_check(RESTART_LINES, RESTART_BEATS);
+    else begin
+      start_stream(64, 1, 0);
+      wait_stream_sent();
+      quiet(300);
+    end
+    check_status(final_status);
+    note($sformatf("burst of %0d samples at sample %0d: STATUS 0x%01h, lost", burst, start, after_burst));
   endtask
 
   // Plain sample, core and ring resets in mid-traffic, each followed at once by an access
