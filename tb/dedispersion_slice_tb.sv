@@ -1369,7 +1369,8 @@ module dedispersion_slice_tb;
   // Bursts at four times the rate at eight stream positions. Each trial is judged by STATUS.overflow alone:
   // a burst that lost nothing must leave the stream whole, and one that lost a sample must follow the gap rules.
   // At each position the length moves down after a loss and up after none, until a burst that lost nothing
-  // is one sample shorter than one that lost a sample. The FIFO is then full, or one word short of it.
+  // is one sample shorter than one that lost a sample, so the FIFO filled as far as its write side could see.
+  // Every start must get there, or the case has not reached what it tests.
   task automatic full_without_loss();
     int burst;
     int longest_kept;
@@ -1411,7 +1412,7 @@ module dedispersion_slice_tb;
     end
     note($sformatf("full FIFO: %0d of %0d starts kept the longest burst whole; %0d trials lost nothing, %0d lost",
                    boundaries, FULL_STARTS, outcomes[0], outcomes[1] + outcomes[2]));
-    if (2 * boundaries < FULL_STARTS)
+    if (boundaries < FULL_STARTS)
       fail($sformatf("only %0d of %0d starts reached a burst without loss next to one with a loss", boundaries,
                      FULL_STARTS));
   endtask
