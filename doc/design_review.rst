@@ -250,7 +250,8 @@ below within its time, so each was traced by hand, and the table gives what it c
 A number alone is a mutant of the default draw, and "n/N" is mutant N of the draw with seed n. The default
 draw's figures (27 and 15 caught) are from the function check of the bench with the chirp read sweep and did
 not change with the tests added for rows C1 to C5 and for the other draws. Those draws are recorded in
-``runs/11_mutant_draws.rst``, and the survivors listed here are those left after the added tests.
+``runs/11_mutant_draws.rst``, and the survivors listed here are those left after the added tests. Rows 2/23
+and 3/15 were caught later by the full FIFO bursts of run 16.
 
 Four survivors act only in scan shift, which the RTL can't show because its flops have no scan inputs
 before the chains are stitched in the layout. For each, the same change was made at the cell pin in a copy
@@ -334,10 +335,11 @@ unchanged netlist passes.
      - The extra reads are not used by any output, so only power changes.
    * - 2/23
      - sample FIFO: bit 0 of the read pointer's synchronizer stuck at 1
-     - Not caught, still open. The write side sees the read pointer up to one word off, so full comes a word
-       early or late. Only a source faster than the interface allows fills the FIFO: the overflow run sees
-       losses start at a burst of 46 samples instead of 48 and still reaches all its outcomes. A late full
-       could overwrite the oldest unread sample without a gap mark, which no run reached.
+     - Caught by the full FIFO bursts of ``overflow`` (``runs/16_fifo_full.rst``). The write side sees the
+       read pointer up to one word off, so full comes a word early or late. While the filter waits for the
+       last branch of a vector, the read pointer is at a multiple of 4 and the full comes late. The burst one
+       sample longer than the longest that loses nothing on the RTL then overwrites the oldest unread sample
+       and leaves STATUS.overflow clear, so its stream is checked and fails at frame 1.
    * - 2/95
      - register map: a refused chirp read is still sent to the crossing
      - Refusals with the crossing out of reset happen only during the resend after a core reset, when the
@@ -360,11 +362,11 @@ unchanged netlist passes.
        messages later takes the same entry 14 cycles after it.
    * - 3/15
      - sample FIFO: macro write enable stuck at 1
-     - Not caught, still open. The macro is written in every ``clk_smp`` cycle at the write pointer, which
-       holds a free word unless the FIFO is full. It overwrites the oldest unread sample only if the source
-       idles while the FIFO is full and the filter waits, which needs a source faster than the interface
-       allows, and no run reached it (a stream checked whole after the longest burst that lost nothing
-       passed, but lost a sample at some clock phases, so it was not kept).
+     - Caught by the full FIFO bursts of ``overflow`` (``runs/16_fifo_full.rst``). The macro is written in
+       every ``clk_smp`` cycle at the write pointer, which holds a free word unless the FIFO is full. After
+       the longest burst that loses nothing the source idles, and where the FIFO filled while the filter
+       waits, the idle cycle's noise overwrites the oldest unread sample. STATUS.overflow stays clear, and
+       the stream fails at frame 1, or STATUS shows sync_error where the noise carried ``smp_sync``.
    * - 3/22
      - core clock mux: scan clock input stuck at 0
      - Scan shift only. With that pin tied low, ``make scan-sim`` fails on all eight chains.
