@@ -32,7 +32,7 @@ only, or scan shift only), but seven were real gaps in the bench:
   saturation after the spectral multiply. The new rotation case saturates both rotators in both directions.
 * 2/23 and 3/15, FIFO faults that show only when the FIFO is full. A check of a whole stream after the longest
   burst that lost nothing was tried. It passed on the RTL at the default phases, but it lost a sample at two
-  of eight preamble lengths, so it was dropped. Both stay open.
+  of eight preamble lengths, so it was dropped. Both stayed open until the full FIFO bursts of run 16.
 
 .. list-table::
    :header-rows: 1

@@ -13,3 +13,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11_mutant_draws,2026-12-24,mutants,,,,,,,signoff --only mutants with seeds 1 to 4 after the new tests; every draw passes its bars; survivors 2/23 and 3/15 have no test
 13_hold_at_cause,2026-12-24,sign-off timing,,,,,,,trials t1 to t14: macro clock branches and shift-only balance of clk_smp and clk_ring; hold buffers 2130 to 255
 14_make_signoff_branches,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at 9f47d39; SIGNOFF PASS with 30 checks and the record matching
+16_fifo_full,2026-12-24,mutants,,,,,,,overflow run ends with full-FIFO bursts judged by STATUS.overflow at 8 starts; 2/23 and 3/15 caught; draw 2 at 90.0/70.0 and draw 3 at 96.7/95.0
