@@ -120,6 +120,7 @@ running out of time and not the bench. Draw 2's control bar then stands at 14 of
 ``signoff run signoff/dedispersion_slice.toml --only bench -j 4 --out build/signoff/bench`` passed (12 runs,
 ``bench_latency_cycles`` 7,879, ``bench_frame_cycles`` 640). The overflow run now simulates 404 us instead of
 107 us (430 us with seeds 2 and 3). It took 2.5 s in that check, where the 12 runs took 11 s together.
+``--only design`` passed as well (14 items, the bench reaching nothing inside the design).
 
 Not checked
 -----------
