@@ -9,9 +9,10 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 08_make_signoff,2026-12-24,sign-off,56.7,0.0,2.1,0,0,16650,make signoff from a clean build after the engine assertions; SIGNOFF PASS with 29 checks and every figure as in run 07
 09_hold_eco,2026-12-24,sign-off,56.7,0.0,10.6,0,0,16680,hold ECO on the routed design (433 buffers for 7 endpoints); SIGNOFF PASS with 28 checks and the record written
 10_make_signoff_eco,2026-12-24,sign-off,56.7,0.0,10.6,0,0,16680,make signoff from a clean build with the hold ECO stage; SIGNOFF PASS with 29 checks and the record matching run 09
-12_final_equivalence,2026-12-24,equivalence,,,,,,,make equiv-final on the layout of run 10: final netlist equal to the RTL with shift off (1709 points) and in functional mode (1717) and to the placed netlist in shift (37153); 8 chains in table order; 70 to 88 s
 11_mutant_draws,2026-12-24,mutants,,,,,,,signoff --only mutants with seeds 1 to 4 after the new tests; every draw passes its bars; survivors 2/23 and 3/15 have no test
+12_final_equivalence,2026-12-24,equivalence,,,,,,,make equiv-final on the layout of run 10: final netlist equal to the RTL with shift off (1709 points) and in functional mode (1717) and to the placed netlist in shift (37153); 8 chains in table order; 70 to 88 s
 13_hold_at_cause,2026-12-24,sign-off timing,,,,,,,trials t1 to t14: macro clock branches and shift-only balance of clk_smp and clk_ring; hold buffers 2130 to 255
 14_make_signoff_branches,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at 9f47d39; SIGNOFF PASS with 30 checks and the record matching
 15_release,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,signoff --release on the run 14 layout (inputs of 9f47d39); SIGNOFF PASS with 30 checks and the record matching
+16_fifo_full,2026-12-24,mutants,,,,,,,overflow run ends with full-FIFO bursts judged by STATUS.overflow at 8 starts; 2/23 and 3/15 caught; draw 2 at 90.0/70.0 and draw 3 at 96.7/95.0
 17_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 1 to 4 on the run 14 layout; 0 judged markers in each; 164 of 325 windows covered with the default draw
