@@ -110,6 +110,14 @@ bench, with the same RTL and so the same mutants. The bars come from each run's 
      - 93.3, 95.0
      - 96.7, 95.0
      - 356 s, 399 s
+   * - 1
+     - 93.3, 75.0
+     - 93.3, 75.0
+     - not timed, 707 s
+   * - 4
+     - 93.3, 100.0
+     - 93.3, 100.0
+     - not timed, 578 s
 
 2/23 and 3/15 are now caught by ``test=overflow``. The control bar of draw 2 fell because of 2/99, a reset
 constant of ``phase_read_d`` in the spectral unit. The check proved it equivalent in run 11's final pass, but
@@ -125,8 +133,13 @@ running out of time and not the bench. Draw 2's control bar then stands at 14 of
 Not checked
 -----------
 
-Coverage, the netlist simulations of sign-off and the draws with seeds 1 and 4 were not run. The trials
-that lost nothing compare every beat, but the latency and burst spacing checks are off in them, because the
-interface gives those figures only for the nominal rate. Whether the FIFO was truly full can't be seen at
-the ports, so the run counts only the pairs of a lossless and a lossy length. Two or three of the eight
-starts reach the corner that kills the mutants, which depends on the filter's read pattern.
+Draws 1 and 4 were run afterwards on 3 threads each, beside a ``make signoff``, with ``--out
+build/signoff/mutants-seedN-final``. Their survivors are those of run 11 (1/16, 1/24, 1/91, 1/93, 1/101, 1/109,
+1/112 and 4/6, 4/21). Draw 4 set aside one change (mutant 28, drawn again as control mutant 100), which the
+check reports but does not count. Coverage and the netlist simulations of sign-off were not run here. They ran
+in the whole sign-off of run 18.
+
+The trials that lost nothing compare every beat, but the latency and burst spacing checks are off in them,
+because the interface gives those figures only for the nominal rate. Whether the FIFO was truly full can't be
+seen at the ports, so the run counts only the pairs of a lossless and a lossy length. Two or three of the
+eight starts reach the corner that kills the mutants, which depends on the filter's read pattern.
