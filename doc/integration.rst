@@ -333,9 +333,10 @@ At power-up we expect this order:
      - 48.2 / 91.7
      - 39.5 / 75.9
 
-A pin that rises earlier after a clock edge than the table's first figure is taken by that edge. The register map, the effect of each reset alone and the first edge on which each port accepts a transfer are
-given in the interface specification, sections Register map and Resets. The resets need no timing from the
-chip beyond a clean, glitch-free edge, because each pin is read only by its own synchronizer.
+A pin that rises earlier after a clock edge than the table's first figure is taken by that edge. The register map,
+the effect of each reset alone and the first edge on which each port accepts a transfer are given in the interface
+specification, sections Register map and Resets. The resets need no timing from the chip beyond a clean,
+glitch-free edge, because each pin is read only by its own synchronizer.
 
 Scan
 ----
@@ -502,9 +503,9 @@ is the specification's figure at an access every cycle, which is meant for the d
      - sample FIFO
      - 0.6
 
-Every path that starts or ends at a macro, the power and the static drop are therefore estimates. Note that
-both worst drops sit at macros. ASAP7 also has one set of RC rules for the slow and the fast corner, so the fast corner's hold slacks come from
-the same wire parasitics as the slow corner's.
+Every path that starts or ends at a macro, the power and the static drop are therefore estimates. Note that both
+worst drops sit at macros. ASAP7 also has one set of RC rules for the slow and the fast corner, so the fast
+corner's hold slacks come from the same wire parasitics as the slow corner's.
 
 What a chip-level timing run must check again
 ---------------------------------------------
