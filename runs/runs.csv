@@ -17,3 +17,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16_fifo_full,2026-12-24,mutants,,,,,,,overflow run ends with full-FIFO bursts judged by STATUS.overflow at 8 starts; 2/23 and 3/15 caught; draw 2 at 90.0/70.0 and draw 3 at 96.7/95.0
 17_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 1 to 4 on the run 14 layout; 0 judged markers in each; 164 of 325 windows covered with the default draw
 18_make_signoff_fifo,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at c7c8f1a with the full FIFO bursts; SIGNOFF PASS with 30 checks and the record matching; layout as run 14
+19_release,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,signoff --release on the run 18 layout at c7c8f1a; SIGNOFF PASS with 30 checks; release 1.0
