@@ -162,7 +162,7 @@ argument.
      - ``overflow``: bursts at four times the rate, each after a locked stream and before a pause and a sync
        sample, grow from 40 samples until one loses a sample. That one puts the gap mark on the sync sample
        (sample 0, sync_error set), and sent again with one sample without sync after it, the gap mark falls
-       there and STATUS.locked reads 0 until the sync (the reviewer's case). The first of each outcome is
+       there and STATUS.locked reads 0 until the sync (the row's case). The first of each outcome is
        checked against the case from the sync sample. It fails on a copy of the RTL that locks at a
        gap-marked sample, and reached all outcomes with six seeds and eight preamble lengths.
    * - C4
@@ -170,7 +170,7 @@ argument.
        the register map gave no reset value.
      - low
      - Text only. The reset value is 0 after a core reset, which clears the table in 256 cycles.
-     - ``chirp_table``: the reviewer's case, CHIRP[2][5] = 0x1234 as the last access before an 80 ns core reset,
+     - ``chirp_table``: the row's case, CHIRP[2][5] = 0x1234 as the last access before an 80 ns core reset,
        read back three times, and the whole table read back after a longer one, where the ring agent expects
        0 for every phase. It fails when the crossing repeats its last word after a reset (mutant 96 of draw
        1).
