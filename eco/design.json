@@ -1,0 +1,127 @@
+{
+  "top": "dedispersion_slice",
+  "files": [
+    "build/eco/src/rtl/dsp_tables_pkg.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/clock_mux.sv",
+    "build/eco/src/rtl/complex_multiplier.sv",
+    "build/eco/src/rtl/core_registers.sv",
+    "build/eco/src/rtl/dedispersion_slice.sv",
+    "build/eco/src/rtl/dft8.sv",
+    "build/eco/src/rtl/frame_scheduler.sv",
+    "build/eco/src/rtl/gray_pointer.sv",
+    "build/eco/src/rtl/input_capture.sv",
+    "build/eco/src/rtl/output_stage.sv",
+    "build/eco/src/rtl/polyphase_filter.sv",
+    "build/eco/src/rtl/radix4_butterfly.sv",
+    "build/eco/src/rtl/regfile_32x46.sv",
+    "build/eco/src/rtl/regfile_64x64.sv",
+    "build/eco/src/rtl/register_map.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/ring_crossing.sv",
+    "build/eco/src/rtl/ring_node.sv",
+    "build/eco/src/rtl/sample_fifo.sv",
+    "build/eco/src/rtl/sine_cosine.sv",
+    "build/eco/src/rtl/spectral_unit.sv",
+    "build/eco/src/rtl/sram_256x128.sv",
+    "build/eco/src/rtl/sram_256x64.sv",
+    "build/eco/src/rtl/subband_buffer.sv",
+    "build/eco/src/rtl/sync_bit.sv",
+    "build/eco/src/rtl/transform_engine.sv",
+    "build/eco/src/rtl/twiddle_lookup.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 3.90625,
+      "target_ns": 3.90625
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dedispersion_slice_tb",
+    "files": [
+      "build/eco/src/tb/ring_agent.sv",
+      "build/eco/src/tb/dedispersion_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=chirp_table",
+      "+test=tones",
+      "+test=delay",
+      "+test=ramp",
+      "+test=sync",
+      "+test=early",
+      "+test=smp_fast",
+      "+test=overflow",
+      "+test=reset_alone",
+      "+test=reset_core",
+      "+test=reset_sweep",
+      "+test=mask_control",
+      "+test=mask_workload",
+      "+test=mask_burst",
+      "+test=mask_all",
+      "+test=mask_reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/slice_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
