@@ -13,7 +13,7 @@ MACRO dedispersion_slice
   SITE asap7sc7p5t ;
   PIN clk_core
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M5 ;
         RECT  124.752 0 124.776 0.084 ;
@@ -21,7 +21,7 @@ MACRO dedispersion_slice
   END clk_core
   PIN clk_ring
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M5 ;
         RECT  143.184 126.816 143.208 126.9 ;
@@ -29,7 +29,7 @@ MACRO dedispersion_slice
   END clk_ring
   PIN clk_scan
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M5 ;
         RECT  154.704 126.816 154.728 126.9 ;
@@ -37,7 +37,7 @@ MACRO dedispersion_slice
   END clk_scan
   PIN clk_smp
     DIRECTION INPUT ;
-    USE SIGNAL ;
+    USE CLOCK ;
     PORT
       LAYER M4 ;
         RECT  0 56.256 0.084 56.28 ;

@@ -61,8 +61,15 @@ script adds the M8 straps to the supply pins in memory only, and the database is
 M1 to M7 are obstructed over the whole block, so integration routes nothing across it below M8. M8 and M9 hold
 only the supply straps and have no obstruction. Chip wires may cross the block there, between the straps.
 
-The script reads the written abstract back and stops if the size, the site, a pin's layer, centre or edge, the
-supply layers or the obstructions differ from the above.
+The four clock pins (``clk_core``, ``clk_smp``, ``clk_ring`` and ``clk_scan``) have ``USE CLOCK``, because a
+chip-level tree builder starts its trees only from clock pins. The layout keeps every port as a signal, so the
+script takes the clock pins from the ports that the two modes' constraints define clocks on and sets them to
+clock in memory. Every other signal pin has ``USE SIGNAL``.
+
+The script reads the written abstract back and stops if the size, the site, a pin's layer, centre, edge or use,
+the supply layers or the obstructions differ from the above. ``scripts/check_abstract_pins.py`` then holds the
+direction and use of every pin to the port table of the interface (Interface of the dedispersion slice, Ports),
+where a port whose meaning names it a clock is a clock pin, and make deletes an abstract that differs.
 
 Timing models
 -------------

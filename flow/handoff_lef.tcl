@@ -7,6 +7,7 @@ set pin_order_file $::env(PIN_ORDER_FILE)
 set abstract $handoff/$design_top.lef
 require_file $results/final.odb
 require_file $pin_order_file
+read_handoff_libraries SS
 read_db $results/final.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -39,6 +40,27 @@ foreach name {VDD VSS} {
     }
     if {!$straps} { error "no M8 straps on $name" }
     $bpin setPlacementStatus FIRM
+}
+
+# Clock pins
+# The abstract writes each pin's use from its port, and the layout keeps every port as a signal. A chip-level
+# tree builder starts its trees only from clock pins, so the ports that either mode's constraints define clocks
+# on are set to clock here, in memory only. Reading the second mode's constraints over the first gives warnings
+# on the port delays it replaces, which the abstract does not use.
+set clock_ports {}
+foreach mode_sdc $::env(HANDOFF_MODE_SDCS) {
+    require_file $mode_sdc
+    read_sdc $mode_sdc
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_property $source is_port]} { lappend clock_ports [get_name $source] }
+        }
+    }
+}
+set clock_ports [lsort -unique $clock_ports]
+if {![llength $clock_ports]} { error "no clock on a port in $::env(HANDOFF_MODE_SDCS)" }
+foreach port $clock_ports {
+    [$block findBTerm $port] setSigType CLOCK
 }
 
 # Every layer in use is closed over the whole block, so integration routes nothing across it
@@ -81,6 +103,8 @@ foreach mterm [$master getMTerms] {
         continue
     }
     incr signals
+    set use [expr {$port in $clock_ports ? "CLOCK" : "SIGNAL"}]
+    if {[$mterm getSigType] ne $use} { lappend faults "$port has use [$mterm getSigType], not $use" }
     if {![dict exists $pin_order $port]} { lappend faults "$port is not in the pin order"; continue }
     lassign [dict get $pin_order $port] edge layer x y
     if {[llength $boxes] != 1 || $layers ne $layer} { lappend faults "$port on $layers, pin order gives $layer"; continue }
@@ -113,4 +137,4 @@ if {[llength $faults]} {
     file delete $abstract
     error "abstract faults:\n[join $faults \n]"
 }
-puts "Abstract: $signals signal pins as the pin order gives, supply on M8 and M9, M1 to M7 closed"
+puts "Abstract: $signals signal pins as the pin order gives, [llength $clock_ports] of them clocks, supply on M8 and M9, M1 to M7 closed"

@@ -31,8 +31,15 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LEF): $(BUILD)/final.odb $(PIN_ORDER_FILE) flow/handoff_lef.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_run,lef,flow/handoff_lef.tcl,,$@)
+# Clock pins are the ports that a mode's constraints define clocks on. Every pin's use and direction is then
+# held to the port table of the interface.
+HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+INTERFACE_DOC := doc/interface.rst
+
+$(HANDOFF_LEF): $(BUILD)/final.odb $(PIN_ORDER_FILE) $(HANDOFF_MODE_SDCS) $(INTERFACE_DOC) flow/handoff_lef.tcl \
+		scripts/check_abstract_pins.py $(HANDOFF_SCRIPTS)
+	$(call handoff_run,lef,flow/handoff_lef.tcl,HANDOFF_MODE_SDCS="$(HANDOFF_MODE_SDCS)",$@)
+	$(PYTHON) scripts/check_abstract_pins.py --lef $@ --interface $(INTERFACE_DOC) || { rm -f $@; exit 1; }
 
 $(HANDOFF_NETLISTS) &: $(BUILD)/final.odb flow/handoff_netlist.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_run,netlist,flow/handoff_netlist.tcl,,$(HANDOFF_NETLISTS))
