@@ -6,6 +6,9 @@ subbands, removes the dispersion inside each subband and delivers the dedisperse
 edge, four per core cycle. A byte-wide register ring on the north edge programs it. This page gives what is
 seen at the ports and in the register map, and it is the base for the testbench.
 
+This is release 1.1, which adds a per-subband output mask in CONTROL. Release 1.0 has no mask: its CONTROL bits
+15:8 read 0, and every burst leaves.
+
 Ports
 -----
 
@@ -256,9 +259,24 @@ samples n = 32 + 4b + j of the frame in lane j, so ``out_offset`` = 4b and the t
 
 Bursts come in the order (f, 0), (f, 1), ..., (f, 7), (f + 1, 0), one every 640 core cycles within a frame
 set at the nominal sample rate. Between bursts ``out_valid`` is low and the other east outputs keep the
-values of the last beat. Every restart of the data path sets them to 0, and they stay 0 until the next burst.
-The data path restarts after a core, sample or ring reset, while CONTROL.enable is 0, and at a misaligned sync
-or a gap mark.
+values of the last beat that left. Every restart of the data path sets them to 0, and they stay 0 until the
+next burst. The data path restarts after a core, sample or ring reset, while CONTROL.enable is 0, and at a
+misaligned sync or a gap mark.
+
+Masked subbands
+~~~~~~~~~~~~~~~
+
+CONTROL.mask drops whole bursts. While mask bit s (CONTROL bit 8 + s) is 1, every beat of each burst of
+subband s leaves with ``out_valid`` low, and the other east outputs behave as between bursts: they keep the
+values of the last beat that left. Every other beat is bit-exact as in release 1.0. Processing, frame timing and
+latency don't change, and with the mask at 0 the ports behave exactly as in release 1.0.
+
+The core decides once per burst from its own copy of the mask. At the first beat of a burst of subband s (the
+beat with ``out_offset`` 0) it takes bit s of the copy and keeps that decision for all 48 beats, so a burst is
+never cut or started partway. A change of bit s therefore takes effect at the first beat of the next burst of
+subband s after the copy has been updated. For example, if the copy of a write that sets bit 3 lands while
+frame 7 of subband 3 is leaving, that burst leaves whole and the bursts of subband 3 from frame 8 on are
+dropped. Dropped bursts have no beats on the port and take no part in the latency and spacing figures below.
 
 Latency
 ~~~~~~~
@@ -325,7 +343,8 @@ Register map
      - CONTROL
      - rw
      - 0
-     - bit 0 enable: the stream is searched for and processed only while it is 1
+     - bit 0 enable: the stream is searched for and processed only while it is 1. Bits 15:8 mask: while bit
+       8 + s is 1, the bursts of subband s are dropped (see Masked subbands).
    * - 0x0001
      - STATUS
      - r
@@ -357,7 +376,8 @@ CONTROL, DELAY and STEP are owned by the ring side. The core works from copies, 
 after each write and sends again in full after either the core or the ring reset ends, before map_valid is
 set. A new DELAY or STEP takes effect at the next frame of that subband, and a write in mid-frame never changes
 the frame in progress. CONTROL.enable takes effect at once. When it falls, the stream stops at once and
-restarts when it is set again.
+restarts when it is set again. A read of CONTROL returns enable and mask, and a write sets both. The mask
+reaches the core in the same copy word as enable and takes effect per burst.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -391,6 +411,14 @@ Requests that meet
        clear. The last happens when the reset stops the access in the crossing before the phase returns, and
        0 is the table's value after the reset. Chirp requests that start 5 or more cycles after the fall fail
        with the error bit.
+   * - Mask write whose core copy lands during a burst of that subband
+     - The burst completes unchanged. The next burst of that subband is dropped or comes back.
+   * - Mask write whose core copy lands in the cycle of a burst's first beat
+     - The burst is either dropped whole or sent whole. Which one is free, because the time from the ring to
+       the core copy is not fixed in core cycles.
+   * - CONTROL write while map_valid is 0 (during the resend after a reset)
+     - The write is accepted, since ring requests go ahead of the resend, and its value is in the core copy
+       before map_valid is set.
 
 Resets
 ------
@@ -405,20 +433,26 @@ running. Each takes effect alone as follows.
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Clears the core and the chirp table. The register copies return to 0 and map_valid and sync_error are
-       cleared. The sample FIFO is emptied and refuses samples until the core is out of reset. Ring requests to the
-       chirp table fail with the error bit from 5 clk_ring cycles after the pin falls until map_valid is set
-       again. After release, the ring side sends the whole map again, and the stream is searched for once
-       map_valid and CONTROL.enable are set. The map is 18 words through the crossing, each at least two
+     - Clears the core and the chirp table. The register copies, the mask included, return to 0 and map_valid
+       and sync_error are cleared. The sample FIFO is emptied and refuses samples until the core is out of
+       reset. Ring requests to the chirp table fail with the error bit from 5 clk_ring cycles after the pin
+       falls until map_valid is set again. After release, the ring side sends the whole map again, and the
+       stream is searched for once map_valid and CONTROL.enable are set. The map is 18 words through the crossing, each at least two
        clk_ring cycles, so map_valid returns no sooner than 36 clk_ring cycles after the pin rises (about 55
-       with no other ring traffic).
+       with no other ring traffic). The ring side keeps CONTROL, and the resend restores enable and mask
+       together. No burst leaves before that, because the data path restarts, and once the stream is found
+       again the masked subbands stay dropped.
    * - ``rst_smp_n``
      - Clears the sample side and STATUS.overflow, empties the sample FIFO and restarts the stream, which sets
-       the east outputs to 0. The register copies, the chirp table and the register map keep their state.
+       the east outputs to 0. The register copies, the chirp table and the register map keep their state, so
+       the mask is kept on both sides.
    * - ``rst_ring_n``
-     - Clears the ring node and returns CONTROL, DELAY and STEP to 0. Bytes that enter during the reset are
-       lost, and ``ring_out_valid`` is low until bytes that entered after it reach the output. After release the
-       map's reset values are sent to the core copies, which stops the stream until CONTROL.enable is set again.
+     - Clears the ring node and returns CONTROL (enable and mask), DELAY and STEP to 0. Bytes that enter during
+       the reset are lost, and ``ring_out_valid`` is low until bytes that entered after it reach the output.
+       After release the map's reset values are sent to the core copies. Until the resend's CONTROL word
+       reaches the core, the core keeps its old enable and mask, so a masked subband stays dropped. When the
+       word lands, enable 0 stops the stream and the east outputs go to 0 as at any restart. After CONTROL is
+       written again, the stream restarts with the mask written then.
 
 A transfer is accepted on the third rising edge of a clock after its reset pin rises, and on every later edge:
 a ring byte on ``clk_ring``, a sample on ``clk_smp``. This holds however close to an edge the pin rises,
