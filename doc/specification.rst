@@ -52,7 +52,8 @@ Units
    * - output
      - ``u_output``
      - output
-     - reads the finished frame from the banks in time order, east registers
+     - reads the finished frame from the banks in time order, east registers, the mask copy and the drop of
+       masked bursts
    * - ring node
      - ``u_ring``
      - clk_ring
@@ -60,7 +61,7 @@ Units
    * - register map
      - ``u_regmap``
      - clk_ring
-     - CONTROL, DELAY, STEP, STATUS view, resend after reset
+     - CONTROL (enable and mask), DELAY, STEP, STATUS view, resend after reset
    * - ring crossing
      - ``u_crossing``
      - clk_ring, clk_core
@@ -68,7 +69,7 @@ Units
    * - core copies
      - ``u_copies``
      - clk_core
-     - the core's copy of the map, map_valid
+     - the core's copy of the map, map_valid, the mask's load pulse
    * - scheduler
      - ``u_scheduler``
      - clk_core
@@ -271,6 +272,26 @@ arrived later but leave in the same burst, one beat a cycle, so at the nominal r
 cycles a beat, to 1,814 at offset 191. Because every frame start follows the input at the same distance, the
 latency of each subband and offset repeats from frame to frame, and the testbench holds it to one cycle.
 
+Output mask
+-----------
+
+Release 1.1 adds the per-subband output mask in CONTROL bits 15:8. The ring side keeps it in ``control_mask``
+beside the enable, so it travels in CONTROL's existing copy word, both after a write and in the resend. The
+core keeps its copy in the output stage (``mask_copy``), beside the east registers that it gates, and not in the
+core copies, which are on the ungated clock.
+
+A copy word for CONTROL is a one-cycle ``copy_write`` with ``copy_address`` 0, and the core copies turn it into
+``mask_load`` in the next cycle. The output clock is off for most of a frame, so the output gate is also enabled
+in the cycle of the copy, which gives a gated edge while ``mask_load`` is high. ``copy_data`` still holds the word
+at that edge because the crossing changes it only at its next handshake, tens of cycles later. That extra edge
+never registers a beat, since the engine's readout runs from about 660 to 706 cycles after its frame start,
+inside the window, and its beat flags are cleared at every restart.
+
+The decision is taken at the beat with offset 0, from bit s of ``mask_copy``, and ``burst_masked`` holds it for
+the other 47 beats. A dropped beat leaves ``out_valid`` low and does not load the east registers. A restart
+clears ``burst_masked`` with the rest of the data path, while ``mask_copy`` is cleared only by the core reset,
+because a restart keeps the register copies and nothing would send the mask again.
+
 Clocks and gates
 ----------------
 
@@ -316,7 +337,8 @@ and an enable flop beside it on the ungated clock). The scheduler drives every e
      - reset or restart, from the cycle before a frame start to 768 cycles after the last frame start, or
        while a chirp request is pending at the core
    * - output
-     - reset or restart, or from 632 to 768 cycles after a frame start
+     - reset or restart, from 632 to 768 cycles after a frame start, or in the cycle after a CONTROL copy
+       reaches the core
 
 Ungated are the scheduler, the reset synchronizers, the FIFO read side and the core copies, well under 10% of
 the clk_core flops. The transform clock is off for about 15% of the cycles in the sustained workload, less the
@@ -394,6 +416,9 @@ share edges, so these are ordinary synchronous paths.
    * - ``delay_copy[47:0]``, ``step_copy[191:0]``, ``enable_copy``, ``map_valid``
      - u_copies
      - core copies, subband s in field s
+   * - ``mask_load``, ``copy_data[15:8]``
+     - u_copies and u_crossing, u_output
+     - load the mask copy, in the cycle after a CONTROL copy word
    * - ``chirp_request``, ``chirp_write``, ``chirp_index[10:0]``, ``chirp_wdata[15:0]``
      - u_crossing, u_spectral
      - held until ``chirp_done``; index = 256s + k
