@@ -231,6 +231,87 @@ argument.
      - The shift balance of row L2 brings every register within 74 ps of every other in shift, and each lockup
        latch within 61 ps of the flops beside it.
      - ``make clock-report`` (skew with the derates and in the shift mode), run 13 record.
+   * - M1
+     - Release 1.1, mask bit 3 set while beat 20 of frame 7 of subband 3 is leaving. A mask applied beat by
+       beat stops ``out_valid`` from beat 21, and the folding block receives a cut burst of 21 beats that it
+       can't tell from a complete one.
+     - high
+     - The core decides once per burst. The beat with offset 0 takes bit s of the mask copy, and
+       ``burst_masked`` holds the decision for the other 47 beats, so the change takes effect at the next burst
+       of that subband.
+     - ``mask_burst``: the bit set and cleared during a burst of its own subband and of another, where every
+       burst must leave whole or not at all, and the next burst of the subband must follow the new bit
+   * - M2
+     - The mask copy is loaded at the edge that registers the first beat of a burst of that subband.
+     - low
+     - The beat reads the copy as it was before the edge, so the burst is dropped whole or sent whole with the
+       old bit. The interface leaves free which one, because the crossing time from the ring is not fixed in
+       core cycles.
+     - ``mask_burst`` (whole or absent for every burst). The exact cycle can't be aimed at from the ring.
+   * - M3
+     - CONTROL is written between bursts, when the output region's clock is off for several hundred cycles.
+       The one-cycle ``copy_write`` passes with no edge in the output stage, and the mask copy keeps its old
+       value until the next CONTROL write.
+     - high
+     - The output gate is also enabled in the cycle of a CONTROL copy, and the core copies give
+       ``mask_load`` one cycle later, so the gated edge comes while ``mask_load`` is high. ``copy_data`` still
+       holds the word then, because the crossing changes it only at its next handshake. The readout lies
+       inside the output window and its beat flags are cleared at restarts, so the extra edge never registers
+       a beat.
+     - ``mask_control``, ``mask_workload`` and ``mask_all`` (masks written with the output clock off), and the
+       twelve release 1.0 runs on the patched RTL, whose CONTROL writes now give extra output edges
+   * - M4
+     - The mask copy is cleared with the data path, so a misaligned sync or CONTROL.enable toggling brings the
+       masked subbands back, as nothing sends the mask again. Not cleared at all, it comes up unknown at power
+       on.
+     - medium
+     - ``mask_copy`` is cleared by the core reset only, like the other register copies, and the resend after
+       the core reset restores enable and mask together before map_valid is set.
+     - ``mask_reset``: core reset alone with a mask set, mid-traffic, where the masked subbands must stay dropped
+       once the stream is found again
+   * - M5
+     - Ring reset with subband 2 masked. If the core dropped its copy of the mask at the ring reset, or the
+       mask reached the core in a word apart from enable, subband 2 could leave bursts between the reset and
+       the stop of the stream.
+     - medium
+     - The mask shares CONTROL's copy word with enable, CONTROL is the first word of the resend, and the ring
+       reset leaves the core copies alone. The masked subband stays dropped until the word lands and enable 0
+       stops the stream, and after CONTROL is written again the stream restarts with the mask written then.
+     - ``mask_reset``: ring reset alone with a mask set, mid-traffic, with a ring access in the first cycle after
+       the reset
+   * - M6
+     - A CONTROL write with a new mask arrives while map_valid is 0, during the resend after a reset, after the
+       resend has already sent CONTROL's old value.
+     - medium
+     - None in the design. Ring requests go ahead of the resend, so the write's own copy word reaches the core
+       before the resend's final word sets map_valid, and the stream starts with the new mask.
+     - ``mask_reset`` (a CONTROL write in the first cycle after each reset), ``mask_control``
+   * - M7
+     - The drop adds logic in front of ``out_valid`` and the load enable of the 155 east registers: the offset
+       compare, an 8-to-1 select of the mask copy by subband and the choice of ``burst_masked``, where release
+       1.0 had ``readout_valid`` straight from a flop. The gate enable gains a 5-bit compare on the copy
+       address.
+     - medium
+     - Accepted, subject to the ECO's timing. Every input of the drop comes from a flop of the engine or the
+       output stage, so the path is one compare, one select and the fan-out to 155 enables. The gate's new term
+       ends at its enable flop on the ungated clock.
+     - the ECO's sign-off slack on the patched layout (not run yet)
+   * - M8
+     - All eight subbands masked: no beat leaves for whole frame sets, and the latency and spacing figures have
+       no bursts to measure. When the mask is cleared, the subbands must come back one by one, each at its next
+       first beat.
+     - low
+     - None in the design. Processing and frame timing go on with the mask, and dropped bursts take no part in
+       the figures.
+     - ``mask_all`` (all eight masked, then cleared), ``mask_workload`` (one subband masked in the sustained
+       workload, every other beat bit-exact, frame_cycles 640 and latency_cycles 7,879)
+   * - M9
+     - CONTROL reads back only enable, or bits 7:1 read other than 0, and a testbench from the register map
+       fails at the first read after a mask write.
+     - low
+     - The read value of CONTROL is {mask, 7 zeros, enable}, and the resend sends the same word. The reset
+       value is 0.
+     - ``mask_control`` (reset value and read-back of CONTROL with enable and mask)
 
 Rows L1 to L4 come from tracing the layout's repairs and clock readings (run 13). Rows C1 to C5 come from a
 second reading of the changed interface and plan, with nothing run. The reader also
@@ -240,6 +321,10 @@ L = 14, the time-order readout through the banks' upper halves, the signed ramp 
 ring priority and holding register, the 80 ns resets, and the transform clock-off share. The runs named in
 these rows passed in the bench check of sign-off (``signoff run --only design,bench``) at the commit that
 added them.
+
+Rows M1 to M9 come from working the release 1.1 mask through the interface and the patched RTL, and the last
+sentence does not hold for them. Their bench runs come with the testbench patch of release 1.1 and have not run
+yet. The twelve release 1.0 runs pass on the patched RTL.
 
 Surviving mutants
 -----------------
