@@ -16,13 +16,14 @@ fail() {
 
 build=$(realpath -e "$RESULTS_DIR") || fail "no build folder $RESULTS_DIR"
 final=$(realpath -e "${EQUIV_FINAL_ODB:-$build/final.odb}") || fail "missing ${EQUIV_FINAL_ODB:-$build/final.odb}"
-placed=$build/2_place.odb
-for input in "$final" "$placed" "$build/stages/hints.lec"; do
+placed=$(realpath -e "${EQUIV_PLACED_ODB:-$build/2_place.odb}") || fail "missing ${EQUIV_PLACED_ODB:-$build/2_place.odb}"
+stages=$(realpath -e "${EQUIV_STAGES:-$build/stages}") || fail "missing ${EQUIV_STAGES:-$build/stages}"
+for input in "$final" "$placed" "$stages/hints.lec"; do
     test -s "$input" || fail "missing $input"
 done
 
 # One job folder a configuration, each with its inputs one folder below, in the real build folder
-work=$build/equiv_final
+work=$build/${EQUIV_FINAL_FOLDER:-equiv_final}
 rm -rf "$work"
 for config in $configs; do
     mkdir -p "$work/$config/in"
@@ -70,7 +71,7 @@ write_netlist "$placed" "$work/shift/in/place.v" "" "$work/netlist_place.log"
 cp "$work/shift/in/final.v" "$work/func/in/net.v" || fail "no netlist for func"
 
 for config in off func; do
-    cp -r "$build/stages" "$work/$config/in/stages" || fail "stages not copied"
+    cp -r "$stages" "$work/$config/in/stages" || fail "stages not copied"
 done
 
 # Job files
