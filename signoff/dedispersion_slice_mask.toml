@@ -1,5 +1,6 @@
 # Release 1.1: the per-subband output mask, an ECO on release 1.0's routed database
-include = ["signoff/dedispersion_slice.limits.toml", "signoff/dedispersion_slice.power.toml"]
+include = ["signoff/dedispersion_slice.limits.toml", "signoff/dedispersion_slice.power.toml",
+    "signoff/dedispersion_slice_mask.frozen.toml"]
 name = "dedispersion_slice-$variant"
 design = "eco/design.json"
 patience = 3
@@ -78,3 +79,24 @@ reason = "status bits read over the ring; each bit is sticky or changes seldom, 
 scheme = "qualified"
 from = ["u_crossing.ring_value", "u_crossing.core_answer"]
 reason = "words held stable by the sending side until the toggle handshake completes"
+
+# The ECO's own targets, set from the synthesized size of the patch before the first ECO run: its cones hold
+# 853 cells and it adds 18 registers, so the ECO may add at most those 871 cells and 10% for repair, and move no
+# cell of release 1.0
+[[goal]]
+figure = "cells_added"
+max = 958
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Hand-off abstract of release 1.1: the LEF is release 1.0's, the timing models are its own
+
+[[rebuilt]]
+committed = "abstract/dedispersion_slice.lef"
+built = "build/eco/handoff/dedispersion_slice.lef"
+
+[[rebuilt]]
+committed = "abstract/release_1.1/*.lib"
+built = "build/eco/handoff/*.lib"
