@@ -30,6 +30,10 @@ DELAY_BASE = 0x0008
 STEP_BASE = 0x0010
 CHIRP_BASE = 0x0800
 
+# CONTROL bit 0 is enable and bits 15:8 the output mask, bit s for subband s
+CONTROL_BITS = 0xFF01
+MASK_SHIFT = 8
+
 KIND_WRITE = 0
 KIND_READ = 1
 KIND_WRITE_DONE = 2
@@ -407,6 +411,9 @@ class Registers:
         self.status = 0
         self.map_valid = True
 
+    def masked(self, subband):
+        return bool((self.control >> (MASK_SHIFT + subband)) & 1)
+
     def copy(self):
         other = Registers()
         other.control = self.control
@@ -420,7 +427,7 @@ class Registers:
     def write(self, address, data):
         """Carry out a write. Returns False where the reply has the error bit."""
         if address == CONTROL:
-            self.control = data & 1
+            self.control = data & CONTROL_BITS
         elif DELAY_BASE <= address < DELAY_BASE + SUBBANDS:
             self.delay[address - DELAY_BASE] = data & 0x3F
         elif STEP_BASE <= address < STEP_BASE + SUBBANDS:
@@ -505,7 +512,8 @@ def frame_registers(registers, changes, frame, subband):
 
     changes holds (subband, first_frame, address, data): a write that reaches
     the core copies between the starts of frames first_frame - 1 and
-    first_frame of that subband.
+    first_frame of that subband. The mask in CONTROL is taken at the first beat
+    of each burst instead, so for a CONTROL write the two bursts bound it.
     """
     current = registers
     for change_subband, first_frame, address, data in changes:
@@ -520,12 +528,15 @@ def run_stream(x_re, x_im, registers, frames=None, changes=(), taps=TAPS, keep_s
     """Beats of one stream that starts at x[0].
 
     Returns a dict with the subband samples, the frames, their beats and, if
-    keep_stages, every frame's stages keyed by (f, s).
+    keep_stages, every frame's stages keyed by (f, s). A frame whose subband
+    is masked in its register copy is processed as usual but leaves no beat,
+    and it is listed in "dropped".
     """
     sub_re, sub_im = subband_samples(x_re, x_im, taps)
     if frames is None:
         frames = ready_frames(len(x_re))
     beats = []
+    dropped = []
     stages = {}
     for frame, subband in frames:
         current = frame_registers(registers, changes, frame, subband)
@@ -535,10 +546,14 @@ def run_stream(x_re, x_im, registers, frames=None, changes=(), taps=TAPS, keep_s
         result = process_frame(window_re, window_im, current.chirp[subband], step)
         result["delay"] = delay
         result["step"] = step
-        beats += burst(frame, subband, *result["output"])
+        if current.masked(subband):
+            dropped.append((frame, subband))
+        else:
+            beats += burst(frame, subband, *result["output"])
         if keep_stages:
             stages[(frame, subband)] = result
-    return {"subband": (sub_re, sub_im), "frames": list(frames), "beats": beats, "stages": stages}
+    return {"subband": (sub_re, sub_im), "frames": list(frames), "beats": beats, "dropped": dropped,
+            "stages": stages}
 
 
 def run(words, registers, changes=(), taps=TAPS, gaps=()):

@@ -235,6 +235,43 @@ def test_ring_messages():
     assert model.ring_node(model.read_request(0x0012, hops=2), registers)[0] == 0x41
 
 
+# Output mask
+
+def bursts_of(beats):
+    return [(b[1], b[0]) for b in beats[::model.BEATS]]
+
+
+def test_control_keeps_enable_and_mask():
+    registers = model.Registers()
+    for written, kept in ((0xFFFFFFFF, 0xFF01), (0x0000A501, 0xA501), (0x12345600, 0x5600), (0xFFFF00FE, 0)):
+        reply = model.ring_node(model.write_request(model.CONTROL, written), registers)
+        assert reply[0] == 0x80
+        assert model.ring_node(model.read_request(model.CONTROL), registers)[3:] == kept.to_bytes(4, "big")
+    assert registers.control == 0
+
+
+def test_mask_drops_whole_bursts_of_its_subbands():
+    re, im = noise(31)
+    plain = model.run_stream(re, im, model.Registers(), FRAMES)
+    registers = model.Registers()
+    registers.control = 0x2401
+    masked = model.run_stream(re, im, registers, FRAMES)
+    assert masked["dropped"] == [(f, s) for f, s in FRAMES if s in (2, 5)]
+    assert masked["beats"] == [b for b in plain["beats"] if b[0] not in (2, 5)]
+    assert len(masked["beats"]) == model.BEATS * 12
+    assert not plain["dropped"]
+
+
+def test_mask_change_applies_from_its_burst():
+    re, im = noise(32)
+    plain = model.run_stream(re, im, model.Registers(), FRAMES)
+    changes = [(3, 2, model.CONTROL, 0x0801), (6, 1, model.CONTROL, 0x4001), (6, 2, model.CONTROL, 0x0001)]
+    result = model.run_stream(re, im, model.Registers(), FRAMES, changes)
+    assert result["dropped"] == [(1, 6), (2, 3)]
+    assert result["beats"] == [b for b in plain["beats"] if (b[1], b[0]) not in result["dropped"]]
+    assert bursts_of(result["beats"]) == [key for key in FRAMES if key not in ((1, 6), (2, 3))]
+
+
 # Schedule and cases
 
 def test_schedule_proof(capsys):
