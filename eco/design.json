@@ -87,18 +87,13 @@
       "+test=tones",
       "+test=delay",
       "+test=ramp",
-      "+test=sync",
-      "+test=early",
+      "+test=sync,early",
       "+test=smp_fast",
       "+test=overflow",
       "+test=reset_alone",
       "+test=reset_core",
       "+test=reset_sweep",
-      "+test=mask_control",
-      "+test=mask_workload",
-      "+test=mask_burst",
-      "+test=mask_all",
-      "+test=mask_reset"
+      "+test=mask_control,mask_workload,mask_burst,mask_all,mask_reset"
     ]
   },
   "spec": "doc/interface.rst",
