@@ -100,3 +100,7 @@ built = "build/eco/handoff/dedispersion_slice.lef"
 [[rebuilt]]
 committed = "abstract/release_1.1/*.lib"
 built = "build/eco/handoff/*.lib"
+
+# Power from the sustained workload, not the mask run that also carries the word
+[power]
+workload = "test=workload"
