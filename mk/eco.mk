@@ -112,7 +112,7 @@ eco-handoff: eco
 	@echo "eco-handoff: the LEF equals release 1.0's"
 
 # Release 1.1's timing models, committed beside release 1.0's
-ECO_ABSTRACT_DIR := $(ABSTRACT_DIR)/release_1.1
+ECO_ABSTRACT_DIR = $(ABSTRACT_DIR)/release_1.1
 
 eco-abstract: eco-handoff
 	@mkdir -p $(ECO_ABSTRACT_DIR)
