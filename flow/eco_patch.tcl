@@ -327,9 +327,10 @@ set last_chain -1
 foreach row $rows {
     lassign $row chain position kind instance tree
     if {$chain != $last_chain} { set next 0; set last_chain $chain }
+    # A lockup takes the number of the flop after it, as in the stitching table
     lappend numbered [list $chain $next $kind $instance $tree]
     dict incr counts "$chain $kind"
-    incr next
+    if {$kind eq "flop"} { incr next }
 }
 foreach line $chain_summary {
     set chain [lindex $line 1]
