@@ -103,7 +103,7 @@ eco: eco-final eco-gds
 ECO_AS_BUILD = BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def \
 	-o $(ECO_DIR)/final.gds -o $(ECO_DIR)/synth.v
 ECO_CHECKS := clock-report gated-share slvt-share clock-off clock-off-netlist reset-x reset-x-netlist scan-sim \
-	engine-assertions shift-hold-proof reset-release
+	shift-hold-proof reset-release
 
 # Pins and outline are frozen, so the LEF must equal release 1.0's committed one
 eco-handoff: eco

@@ -80,9 +80,10 @@ scheme = "qualified"
 from = ["u_crossing.ring_value", "u_crossing.core_answer"]
 reason = "words held stable by the sending side until the toggle handshake completes"
 
-# The ECO's own targets, set from the synthesized size of the patch before the first ECO run: its cones hold
-# 853 cells and it adds 18 registers, so the ECO may add at most those 871 cells and 10% for repair, and move no
-# cell of release 1.0
+# The ECO's own targets, set before the first ECO run from the synthesized size of the patch as it then stood:
+# its cones held 853 cells and it added 18 registers, so the ECO may add at most those 871 cells and 10% for
+# repair, and move no cell of release 1.0. The committed patch synthesizes to 866 cone cells; the bounds were
+# not moved.
 [[goal]]
 figure = "cells_added"
 max = 958
