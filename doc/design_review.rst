@@ -322,9 +322,12 @@ ring priority and holding register, the 80 ns resets, and the transform clock-of
 these rows passed in the bench check of sign-off (``signoff run --only design,bench``) at the commit that
 added them.
 
-Rows M1 to M9 come from working the release 1.1 mask through the interface and the patched RTL, and the last
-sentence does not hold for them. Their bench runs come with the testbench patch of release 1.1 and have not run
-yet. The twelve release 1.0 runs pass on the patched RTL.
+Rows M1 to M9 come from working the release 1.1 mask through the interface and the patched RTL. The five mask
+tests share one bench run of the patched bench (``+test=mask_control,mask_workload,mask_burst,mask_all,mask_reset``),
+because the bench may have twelve runs, and ``sync`` and ``early`` share another. All twelve runs passed on the
+patched RTL in the ECO configuration's bench check (``signoff run signoff/dedispersion_slice_mask.toml --only
+design,bench``), with coverage at 976 of 976 lines and 386 of 386 branches. Not tested: a sample reset with a
+mask set, and the mask copy landing in the exact cycle of a first beat (row M2), which the ring can't aim at.
 
 Surviving mutants
 -----------------
@@ -467,3 +470,11 @@ unchanged netlist passes.
      - Scan shift only. The mux then ORs ``clk_ring`` into the scan clock, which the shift simulation used to
        hide by holding the functional clocks low. They are now held high, and with the select pin tied low
        ``make scan-sim`` fails on chain 7 (257 of 257 bits).
+   * - 1.1/9
+     - release 1.1, output gate: the output window term of the enable stuck at 1
+     - The output region's clock then runs in every cycle. The east registers load only on beats, and the mask
+       copy only with ``mask_load``, so only power changes. No run of a port-level bench can see it.
+
+The default draw on release 1.1's patched RTL caught 27 of 30 and 15 of 20, with one mutant proved
+equivalent. Its survivors are the same changes as rows 8, 20 (numbered 21 there), 91, 96, 102, 107 and 109
+above, and the new row 1.1/9.
