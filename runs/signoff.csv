@@ -14,3 +14,18 @@ dedispersion_slice,setup_slack_ns,0.127757
 dedispersion_slice,synth_cells,48027
 dedispersion_slice,timed_endpoints,38478
 dedispersion_slice,wire_length_um,317880
+dedispersion_slice-mask,bench_frame_cycles,640
+dedispersion_slice-mask,bench_latency_cycles,7879
+dedispersion_slice-mask,cell_area_um2,8038.19
+dedispersion_slice-mask,core_area_um2,30051.7
+dedispersion_slice-mask,die_area_um2,31659
+dedispersion_slice-mask,excepted_endpoints,258
+dedispersion_slice-mask,exceptions,29
+dedispersion_slice-mask,hold_slack_ns,0.00913
+dedispersion_slice-mask,max_delays_ns,14.8828
+dedispersion_slice-mask,period_ns,0.976562
+dedispersion_slice-mask,power_mw,80.9463
+dedispersion_slice-mask,setup_slack_ns,0.048747
+dedispersion_slice-mask,synth_cells,48055
+dedispersion_slice-mask,timed_endpoints,38550
+dedispersion_slice-mask,wire_length_um,332883
