@@ -153,3 +153,14 @@ GDS
 
 The GDS is the flow's ``final.gds``, merged with the kit's cell layouts. The platform has no layout for the four
 SRAM types, so they stay as black boxes, and integration merges their layout.
+
+Release 1.1
+-----------
+
+``make eco-handoff`` writes the same views of the ECO layout (``build/eco/final.odb``) into
+``build/eco/handoff/``, by the same rules with the ECO's build folder. Its LEF must equal the committed
+``abstract/dedispersion_slice.lef``, since the ECO keeps pins and outline, and the target fails otherwise. The
+six timing models of release 1.1 are committed in ``abstract/release_1.1/`` by ``make eco-abstract``, beside
+release 1.0's, and the ECO configuration's rebuilt check compares both the LEF and those models with the views
+just built.
+

@@ -547,3 +547,23 @@ handoff``. The views are:
 
 The GDS is ``build/dedispersion_slice/final.gds``, written by ``make flow``. The Liberty models rest on the
 macros' typical-only views, so the caveats of the section above carry over to them.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the output mask of CONTROL bits 15:8 (Interface of the dedispersion slice, Register map and
+Output beats) as an ECO on release 1.0's layout. Pins, pin order, outline, placement of every release 1.0 cell
+and the clock tree are unchanged, so the LEF abstract is release 1.0's file, byte for byte (``make
+eco-handoff`` compares them). Nothing changes at the pins, and the boundary constraints are the same files.
+
+Chip integration must take again:
+
+* the timing models, ``abstract/release_1.1/dedispersion_slice_MODE_CORNER.lib``, because the paths into the
+  east output registers and the ring's read-back changed,
+* the GDS, the netlists and the SPEF of the ECO layout, which ``make eco-handoff`` writes into
+  ``build/eco/handoff/``,
+* the register map, for the ring software: a read of CONTROL now returns the mask in bits 15:8.
+
+With mask 0 the ports behave exactly as in release 1.0. The figures of release 1.1 are in the README's table
+of release 1.1 and in ``runs/22_eco_signoff.rst``.
+
