@@ -16,7 +16,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_mask.toml
 ECO_LAYOUT_SCRIPTS := flow/settings.tcl flow/eco_settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 ECO_STAGE_ENV = RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS)
 
-.PHONY: eco-source eco-synth eco eco-final eco-gds eco-handoff eco-abstract eco-frozen eco-frozen-check eco-checks \
+.PHONY: eco-source eco-synth eco eco-final eco-gds eco-handoff eco-abstract eco-frozen eco-frozen-check eco-picture eco-checks \
 	eco-equiv eco-signoff
 
 # Release 1.0's RTL and bench, copied and patched; the committed rtl/ and tb/ stay as they are
@@ -127,6 +127,9 @@ eco-frozen: eco
 
 eco-frozen-check: eco
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check
+
+eco-picture: eco
+	$(MAKE) picture $(ECO_AS_BUILD)
 
 eco-checks: eco
 	$(MAKE) $(ECO_CHECKS) $(ECO_AS_BUILD)
