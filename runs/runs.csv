@@ -22,4 +22,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_eco_development,2026-12-24,ECO routing,,,10.0,0,0,,make eco on release 1.0: 197 changed and 18 new registers proved; 488 cone cells and 18 scan flops added; 360 gates removed; first global route overflowed 2 gcells (adjustment 0.15 fixed it); a resized release cell moved (release cells dont_touch in repair); flow setup 42.2 ps
 22_eco_signoff,2026-12-24,sign-off,48.7,0.0,9.1,0,0,8038,make eco-signoff from a clean build at 3119af4: release 1.0 flow then the ECO; SIGNOFF PASS with 31 checks on the ECO configuration (frozen 7/7; goals 5/5: cells_added 512 of 958; cells_moved 0); equivalence off/func/shift proved; own checks passed
 23_release_1_1,2026-12-24,sign-off,48.7,0.0,9.1,0,0,8038,signoff --release of the ECO configuration on the run 22 layout at c551cc4; SIGNOFF PASS with 31 checks; release true; release 1.1
-24_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 5 to 8 on release 1.0; 0 judged markers in each; 190 of 325 windows covered by the default draw and seeds 1 to 8
+24_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 5 to 9 on release 1.0; 0 judged markers in each; 196 of 325 windows covered by the default draw and seeds 1 to 9
