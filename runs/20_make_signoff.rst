@@ -28,3 +28,9 @@ The rebuilt check compared the committed abstract, now with USE CLOCK on the clo
 built, and the record check matched all 17 figures. The own checks passed with run 18's figures (clk_core 328.9
 ps of insertion and 76.6 ps of skew with the macro clock pins, 7,645 of 8,086 clk_core flops behind a regional
 gate). So release 1.0 still builds and signs off from its committed files.
+
+Run 25 repeated ``make signoff`` at commit f4e6362, after the ECO's make include, the final equivalence
+script's options for the ECO and the release 1.1 documents had landed. It took 59 minutes and gave the same
+result: SIGNOFF PASS with 30 checks, rebuilt 7/7 and record 17/17, the same figures, the three equivalence
+proofs (1,709, 1,717 and 37,153 points, 0 open), all 8 chains in table order and 255 hold buffers. So
+release 1.0 still builds and signs off unchanged with the ECO in the repository.

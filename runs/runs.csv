@@ -23,3 +23,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22_eco_signoff,2026-12-24,sign-off,48.7,0.0,9.1,0,0,8038,make eco-signoff from a clean build at 3119af4: release 1.0 flow then the ECO; SIGNOFF PASS with 31 checks on the ECO configuration (frozen 7/7; goals 5/5: cells_added 512 of 958; cells_moved 0); equivalence off/func/shift proved; own checks passed
 23_release_1_1,2026-12-24,sign-off,48.7,0.0,9.1,0,0,8038,signoff --release of the ECO configuration on the run 22 layout at c551cc4; SIGNOFF PASS with 31 checks; release true; release 1.1
 24_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 5 to 9 on release 1.0; 0 judged markers in each; 196 of 325 windows covered by the default draw and seeds 1 to 9
+25_make_signoff,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at f4e6362 (release 1.1 in the repository); SIGNOFF PASS with 30 checks; rebuilt 7/7 and record 17/17; release 1.0 unchanged
