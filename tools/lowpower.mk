@@ -1,0 +1,3 @@
+# Synthesis of the low-power layout: its own script, which sources release 1.0's
+LOWPOWER_SYNTH_SCRIPT := tools/synth_lowpower.tcl
+LOWPOWER_SYNTH_SOURCES := tools/synth.tcl
