@@ -54,8 +54,8 @@ endef
 
 LAYOUT_SCRIPTS := flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
-$(BUILD)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) FORCE
-	$(call content_stamp,$(SYNTH_RUN) $(THREADS) $(MACRO_NAMES) $(PLATFORM_DIR))
+$(BUILD)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SOURCES) tools/tools.mk $(FUNC_SDC) FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(THREADS) $(MACRO_NAMES) $(PLATFORM_DIR)$(SYNTH_SETTINGS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -105,8 +105,8 @@ $(BUILD)/4_route.odb: $(BUILD)/route.stamp
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/4_route.log flow/route.tcl
 
 # Hold ECO on the routed design
-$(BUILD)/eco.stamp: $(BUILD)/4_route.odb $(FUNC_SDC) flow/eco.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
-	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
+$(BUILD)/eco.stamp: $(BUILD)/4_route.odb $(FUNC_SDC) flow/eco.tcl flow/vt_swap.tcl $(LAYOUT_SCRIPTS) tools/tools.mk FORCE
+	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR)$(ECO_SETTINGS))
 
 $(BUILD)/final.odb: $(BUILD)/eco.stamp
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/5_eco.log flow/eco.tcl

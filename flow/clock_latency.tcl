@@ -16,6 +16,7 @@ proc clock_region_of {inst} {
             if {$source_name eq $root} { return $region }
         }
         set input [$source findITerm A]
+        if {$input eq "NULL"} { set input [$source findITerm CLK] }
         if {$input eq "NULL"} { return "" }
         set net [$input getNet]
         incr hops

@@ -90,6 +90,9 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     set source [[driver_of $clock_net] getInst]
+    if {[string match ICG* [[$source getMaster] getName]] && ![string match u_gate_*/u_icg [plain_name $source]]} {
+        set source [[driver_of [[$source findITerm CLK] getNet]] getInst]
+    }
     dict for {region prefix} $gates {
         if {[plain_name $source] eq "$prefix/u_icg"} { dict lappend gate_flops $region $inst }
     }

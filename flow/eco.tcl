@@ -18,6 +18,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 puts "Routed: setup [worst_slack max] ps, hold [worst_slack min] ps"
 report_corner_slack $clock_corners $reports/5_eco_before_slack.rpt
 
+# Vt recovery of the low-power layout, then the tree measured again
+if {[info exists ::env(VT_SWAP_MARGIN)]} {
+    source [file dirname [info script]]/vt_swap.tcl
+    write_clock_regions [clock_region_table $clock_corners] $reports/5_vt_swap_clock_regions.rpt
+}
+
 # Repair hold; the global routes stay, so only the new and changed nets are routed again
 set block [ord::get_db_block]
 set masters [dict create]

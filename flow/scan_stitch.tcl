@@ -50,7 +50,13 @@ proc clock_tree_of {inst} {
         dict for {tree root} $::scan_clock_roots {
             if {$source_name eq $root} { return $tree }
         }
-        if {![string match BUF* [[$source getMaster] getName]]} {
+        # A local clock gate sits where a leaf buffer would
+        set master_name [[$source getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            set net [[$source findITerm CLK] getNet]
+            continue
+        }
+        if {![string match BUF* $master_name]} {
             error "clock of [plain_name $inst] comes from $source_name, which is no known root"
         }
         set net [[$source findITerm A] getNet]

@@ -37,6 +37,18 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Gates that synthesis inferred come with SE tied low. On scan_en they open in shift, so every flop shifts.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable_pin [$inst findITerm SE]
+    if {[$enable_pin getNet] eq $scan_enable} continue
+    $enable_pin disconnect
+    $enable_pin connect $scan_enable
+    incr opened
+}
+puts "Scan swap: $opened local clock gates opened by scan_en"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} { incr left }

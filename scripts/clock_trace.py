@@ -13,6 +13,8 @@ GATE_REGIONS = {
     "u_gate_transform": "transform",
     "u_gate_output": "output",
 }
+# The four gates of the RTL, by instance; a gate that synthesis inferred never starts a region
+REGIONAL_GATES = {f"{prefix}/u_icg": region for prefix, region in GATE_REGIONS.items()}
 UNGATED = "ungated"
 BUFFER_MASTERS = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_\w+$")
 GATE_MASTERS = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
@@ -78,8 +80,9 @@ class ClockNetwork:
             raise ValueError(f"{instance} has {len(outputs)} outputs")
         return self.driven.get((instance, outputs[0]))
 
-    def trace(self, port):
+    def trace(self, port, regional=None):
         """Every clock sink that the port reaches, with its region and the buffers and gates on the way."""
+        regional = REGIONAL_GATES if regional is None else regional
         if port not in self.port_nets:
             raise ValueError(f"port {port} drives no net")
         sinks = []
@@ -99,8 +102,7 @@ class ClockNetwork:
                     sinks.append({"instance": instance, "pin": pin, "region": region, "gates": gates,
                                   "buffers": buffers, "kind": "macro"})
                 elif GATE_MASTERS.match(master_name) and pin == "CLK":
-                    gate = name.split("/")[0]
-                    stack.append((self.output(instance), GATE_REGIONS.get(gate, region), gates + (name,), buffers))
+                    stack.append((self.output(instance), regional.get(name, region), gates + (name,), buffers))
                 elif self.pin(instance, pin)[1] == "CLOCK":
                     kind = "latch" if LATCH_MASTERS.match(master_name) else "flop"
                     sinks.append({"instance": instance, "pin": pin, "region": region, "gates": gates,

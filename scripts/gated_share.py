@@ -5,20 +5,52 @@ import argparse
 import collections
 import sys
 
-from clock_trace import UNGATED, ClockNetwork
+from clock_trace import BUFFER_MASTERS, GATE_MASTERS, REGIONAL_GATES, UNGATED, ClockNetwork, plain_name
 
 LIMIT_PCT = 90.0
+
+
+def regional_gate_problem(network, regional):
+    """A regional gate is a gate cell of the RTL's clock_gate, whose enable comes from that unit's enable flop
+    through buffers only; an inferred gate's enable comes from logic."""
+    by_name = {plain_name(instance): instance for instance in network.components}
+    drivers = {net: instance for (instance, _), net in network.driven.items()}
+    for name in regional:
+        instance = by_name.get(name)
+        if instance is None:
+            return f"no gate {name} in the layout"
+        if not GATE_MASTERS.match(network.components[instance]["master"]):
+            return f"{name} is a {network.components[instance]['master']}, not a clock gate"
+        unit = name.rsplit("/", 1)[0]
+        net = next((net for net, loads in network.loads.items() if (instance, "ENA") in loads), None)
+        for _ in range(20):
+            source = drivers.get(net)
+            if source is None or not BUFFER_MASTERS.match(network.components[source]["master"]):
+                break
+            net = next(net for net, loads in network.loads.items() if any(load[0] == source for load in loads))
+        if source is None or not plain_name(source).startswith(f"{unit}/enable_q"):
+            return f"{name} takes its enable from {plain_name(source) if source else 'nothing'}, not from" \
+                f" {unit}/enable_q, so it is not a regional gate of the RTL"
+    return None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final or placed DEF")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--regional-gate", action="append", default=None,
+                        help="a gate that starts a region (default: the four of the RTL)")
     args = parser.parse_args()
 
     try:
         network = ClockNetwork(args.def_file, args.lef_dir)
-        sinks, others = network.trace("clk_core")
+        regional = REGIONAL_GATES if args.regional_gate is None else {
+            name: REGIONAL_GATES.get(name, name) for name in args.regional_gate}
+        problem = regional_gate_problem(network, regional)
+        if problem:
+            print(f"FAIL: {problem}")
+            return 1
+        sinks, others = network.trace("clk_core", regional)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1

@@ -1,0 +1,82 @@
+# Release 2.0: a low-power layout of release 1.1's function, in its own folder, from release 1.0's scripts
+
+include tools/lowpower.mk
+
+LOWPOWER_DIR ?= build/lowpower
+LOWPOWER_SIGNOFF_CONFIG := signoff/$(DESIGN)_lowpower.toml
+
+# Local gates from the power analysis of release 1.1: groups of 8 bits and more, less the registers that load on
+# more than 80% of the workload's cycles, for which a gate costs more than it saves
+LOCAL_GATE_MIN_BITS := 8
+LOCAL_GATE_EXCEPT := u_pfb/even_re_sum u_pfb/even_im_sum u_pfb/odd_re_sum u_pfb/odd_im_sum \
+	u_engine/sequence_count u_engine/sequencing u_engine/sb_read_time
+
+# Setup slack at the slow corner that the Vt recovery leaves on every path
+VT_SWAP_MARGIN := 40
+
+LOWPOWER_MAKE = LOCAL_GATE_MIN_BITS=$(LOCAL_GATE_MIN_BITS) LOCAL_GATE_EXCEPT="$(LOCAL_GATE_EXCEPT)" \
+	VT_SWAP_MARGIN=$(VT_SWAP_MARGIN) $(MAKE) --no-print-directory BUILD=$(LOWPOWER_DIR) \
+	DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_SCRIPT=$(LOWPOWER_SYNTH_SCRIPT) SYNTH_SOURCES=$(LOWPOWER_SYNTH_SOURCES) \
+	SYNTH_SETTINGS=" gates $(LOCAL_GATE_MIN_BITS) $(LOCAL_GATE_EXCEPT)" ECO_SETTINGS=" vt $(VT_SWAP_MARGIN)" \
+	LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
+
+.PHONY: lowpower lowpower-place lowpower-cts lowpower-route lowpower-handoff lowpower-abstract lowpower-picture \
+	lowpower-checks lowpower-gated-share-bad lowpower-equiv lowpower-signoff
+
+lowpower: eco-source
+	$(LOWPOWER_MAKE) flow
+
+lowpower-place: eco-source
+	$(LOWPOWER_MAKE) place
+
+lowpower-cts: eco-source
+	$(LOWPOWER_MAKE) cts
+
+lowpower-route: eco-source
+	$(LOWPOWER_MAKE) route
+
+# Hand-off views, pictures, own checks and equivalence by release 1.0's rules on this build
+LOWPOWER_CHECKS := clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist \
+	scan-sim shift-hold-proof reset-release
+
+# Pins and outline are release 1.0's, so the LEF must equal the committed one
+lowpower-handoff: lowpower
+	$(LOWPOWER_MAKE) handoff
+	cmp $(LOWPOWER_DIR)/handoff/$(DESIGN).lef $(ABSTRACT_DIR)/$(DESIGN).lef
+	@echo "lowpower-handoff: the LEF equals release 1.0's"
+
+LOWPOWER_ABSTRACT_DIR = $(ABSTRACT_DIR)/release_2.0
+
+lowpower-abstract: lowpower-handoff
+	@mkdir -p $(LOWPOWER_ABSTRACT_DIR)
+	cp $(LOWPOWER_DIR)/handoff/*.lib $(LOWPOWER_ABSTRACT_DIR)/
+
+lowpower-picture: lowpower
+	$(LOWPOWER_MAKE) picture LAYOUT_PICTURE=$(LAYOUT_PICTURE)
+
+# The regional share counts the four gates of the RTL alone: named with an inferred gate, the check must fail
+lowpower-gated-share-bad: lowpower
+	@gate=$$(grep -o -m1 '[^ ]*clockgate[^ ]*_leaf0 ICG[^ ]*' $(LOWPOWER_DIR)/final.def | cut -d' ' -f1); \
+	test -n "$$gate" || { echo "lowpower-gated-share-bad: FAIL: no inferred gate in the layout"; exit 1; }; \
+	if $(PYTHON) scripts/gated_share.py --def $(LOWPOWER_DIR)/final.def --lef-dir $(PLATFORM_DIR)/lef \
+		--regional-gate u_gate_pfb/u_icg --regional-gate u_gate_subband/u_icg \
+		--regional-gate u_gate_transform/u_icg --regional-gate u_gate_output/u_icg \
+		--regional-gate "$$(echo $$gate | tr -d '\\')"; then \
+		echo "lowpower-gated-share-bad: FAIL: an inferred gate was counted as regional"; exit 1; \
+	else echo "lowpower-gated-share-bad: the check refused the inferred gate $$gate, as it must"; fi
+
+lowpower-checks: lowpower
+	$(LOWPOWER_MAKE) $(LOWPOWER_CHECKS)
+	$(MAKE) lowpower-gated-share-bad
+
+lowpower-equiv: lowpower
+	$(LOWPOWER_MAKE) equiv-final
+
+# Whole sign-off of release 2.0 from a clean build
+lowpower-signoff:
+	rm -rf $(LOWPOWER_DIR)
+	$(MAKE) lowpower
+	$(MAKE) lowpower-handoff
+	$(SIGNOFF) run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) lowpower-checks
+	$(MAKE) lowpower-equiv
