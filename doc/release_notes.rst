@@ -1,0 +1,283 @@
+Release notes
+=============
+
+The dedispersion slice is released as a signed-off layout with its hand-off views. A release is declared on a
+release run of the sign-off command (``signoff run ... --release``) that ends in SIGNOFF PASS. Each release
+below gives the runs that built and signed it off, its figures, what it closed and what it left open. Every
+figure names the run that made it, and the newest release comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the output mask of CONTROL bits 15:8 (Interface of the dedispersion slice, Register map and
+Masked subbands). A burst of a masked subband leaves with ``out_valid`` low, decided once at its first beat,
+and with mask 0 the ports behave exactly as in release 1.0.
+
+The release is an ECO on release 1.0's routed database. The committed ``rtl/`` and ``tb/`` stay release 1.0's,
+and the change is the pair of patches in ``eco/``. ``make eco`` applies them to a copy, synthesizes it with the
+same script, finds and proves the changed registers, copies their cones into the routed database, stitches the
+new scan flops and routes the changed nets (run 21). The sign-off configuration of the release is
+``signoff/dedispersion_slice_mask.toml``, with the same locked limits, a [frozen] table and goals of its own.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.1 is declared on run 23. The excerpts of runs 22 and 23 are in ``signoff/last_signoff_mask.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 18 40
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - 20
+     - ``make signoff`` from a clean build (release 1.0)
+     - 20b2a37
+     - SIGNOFF PASS with 30 checks, rebuilt 7/7 and record 17/17. The LEF abstract's clock pins are now USE
+       CLOCK, and the layout is run 18's.
+   * - 22
+     - ``make eco-signoff`` from a clean build
+     - 3119af4, with the ECO's record rows of bb51333
+     - SIGNOFF PASS with 31 checks passed, the frozen check and the goals among them. The own checks and the
+       equivalence proofs passed.
+   * - 23
+     - ``signoff run signoff/dedispersion_slice_mask.toml --release`` on the layout of run 22
+     - c551cc4
+     - SIGNOFF PASS under the release bars. CI passed at that checkout.
+   * - 25
+     - ``make signoff`` from a clean build (release 1.0)
+     - f4e6362
+     - SIGNOFF PASS with 30 checks, rebuilt 7/7 and record 17/17. Release 1.0 still builds and signs off
+       unchanged with the ECO in the repository. The run is recorded with run 20.
+
+Results
+~~~~~~~
+
+Every target of the specification holds as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Limit
+     - Release 1.1 (run 22)
+   * - setup at SS / hold at FF, both modes
+     - ≥ 0
+     - +48.7 ps / +9.1 ps
+   * - clk_core insertion, skew with the macro clock pins (over the registers)
+     - ≤ 350, ≤ 80 ps
+     - 328.9, 76.5 ps (25.4 ps)
+   * - clk_smp insertion and skew
+     - ≤ 350 and 80 ps
+     - 200.0 and 72.2 ps
+   * - clk_core flops behind a regional gate
+     - ≥ 90%
+     - 94.54% (7,654 of 8,096)
+   * - transform clock off, RTL and layout netlist
+     - ≥ 12%
+     - 13.36%
+   * - SLVT share of cells
+     - ≤ 25%
+     - 18.25%
+   * - die area, outline frozen
+     - ≤ 31,660 um2
+     - 31,659 um2
+   * - static IR drop, worst rail
+     - ≤ 2.5%
+     - 2.24%
+   * - frame_cycles, latency_cycles
+     - ≤ 640, ≤ 12,000
+     - 640, 7,879
+   * - ECO: cells added, release cells moved
+     - ≤ 958, 0
+     - 512, 0 (360 removed, 0 resized, 1,649 nets rerouted)
+   * - equivalence: off, func against the patched RTL; shift against the ECO's placed netlist
+     - proved, 0 open
+     - 1,709, 1,717 and 37,225 points proved; 8 chains in table order
+   * - mutants killed, all and control; coverage
+     - bars of the limits
+     - 90.0% and 75.0%; 976 of 976 lines, 386 of 386 branches
+
+Closed
+~~~~~~
+
+* The mask in the interface, the specification, the reference model and the review table (rows M1 to M9),
+  with five bench tests in one run of the patched bench.
+* The ECO as scripted stages, each saving its database. The new registers' cones, scan and clock are
+  connected without rebuilding the tree, and every release cell is locked.
+* The hand-off corrections of release 1.0. The LEF abstract's clock pins are USE CLOCK, and every pin is held
+  to the interface's port table (run 20). The worst paths by class are tabled in the release run's record
+  (Release run of release 1.0, Worst paths by class).
+* The views of release 1.1 (``make eco-handoff``), whose LEF equals release 1.0's, and its timing models in
+  ``abstract/release_1.1/``. Chip integration takes the timing models and the layout views again, and nothing
+  changes at the pins (Integration notes, Release 1.1).
+
+Open
+~~~~
+
+The items of release 1.0 that still hold are the macros' estimates, the skew with the macro clock pins, shift
+timed only in sign-off and sign-off's random-cycle RTL comparison. Release 1.1 adds these:
+
+* Setup at SS fell from +127.8 to +48.7 ps. The worst path is release 1.0's reset path from
+  ``u_scheduler/dp_reset``, whose buffered net now also feeds the output stage's new cones, and the ECO leaves
+  release cells untouched.
+* Wire length grew 4.7% for 512 cells, mostly in the drop logic's three select nets of about 155 loads.
+* The surviving mutant 1.1/9 (the output gate's window term stuck at 1) changes only power, and no port-level
+  test can see it.
+* A sample reset with a mask set has no test, and the first-beat coincidence of review row M2 can't be aimed at.
+* The DRC deck has checked 196 of release 1.0's 325 windows over ten draws (run 24), and release 1.1's layout
+  on the default draw's 65. The other windows have never been checked.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout that ``make flow`` builds at commit c7c8f1a.
+
+The RTL was frozen at commit 3bec32d, with the outline that the 53% rule gave then (core 245.16 x 122.58 um).
+Since the freeze the transform engine has gained the assertions of review rows R3 and P2. They add no logic,
+and synthesis still gives 48,027 cells.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.0 is declared on run 19. The excerpts of both runs are in ``signoff/last_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 18 40
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - 18
+     - ``make signoff`` from a clean build
+     - c7c8f1a
+     - SIGNOFF PASS with 30 checks passed, the record check agreeing with ``runs/signoff.csv``. Every own
+       check, the final netlist's equivalence and the hold trace passed. The layout and figures are those of
+       run 14.
+   * - 19
+     - ``signoff run signoff/dedispersion_slice.toml --release`` on the layout of run 18
+     - c7c8f1a
+     - SIGNOFF PASS under the release bars.
+
+Results
+~~~~~~~
+
+Every figure below comes from run 18. The last column names the check that measured it. The four SRAM macro
+types have typical-only timing views and the specification's every-cycle power, so the drop, the power and the
+paths through the macros are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Target
+     - Limit
+     - Measured
+     - Measured by
+   * - clk_core setup at SS, extracted, 5% OCV
+     - WNS ≥ 0 at 976.5625 ps
+     - +127.8 ps
+     - sign-off slack
+   * - hold, both modes, SS/TT/FF
+     - ≥ 0
+     - +9.7 ps (worst, FF, both modes)
+     - sign-off slack
+   * - clk_core insertion, every region
+     - ≤ 350 ps
+     - 328.9 ps (SS)
+     - ``make clock-report`` (Clock insertion and skew)
+   * - clk_core skew across regions
+     - ≤ 80 ps
+     - 25.4 ps over the registers, 76.6 ps with the macro clock pins (SS)
+     - ``make clock-report``
+   * - clk_smp insertion and skew
+     - ≤ 350 and 80 ps
+     - 200.0 and 72.2 ps with the FIFO's write port (SS)
+     - ``make clock-report``
+   * - clk_core flops behind a regional gate
+     - ≥ 90%
+     - 94.55%
+     - ``make gated-share``
+   * - transform clock off in the workload
+     - ≥ 12%
+     - 13.36% (RTL and layout netlist)
+     - ``make clock-off clock-off-netlist``
+   * - SLVT share of cells
+     - ≤ 25%
+     - 18.3%
+     - ``make slvt-share``
+   * - utilization at the start of placement
+     - 53%
+     - 53.67%
+     - ``make check``
+   * - die area, outline frozen at RTL freeze
+     - ≤ 31,660 um2
+     - 31,659 um2 (249.48 x 126.90 um)
+     - sign-off goals
+   * - static IR drop, worst rail
+     - ≤ 2.5%
+     - 2.24%
+     - sign-off ir
+   * - frame spacing (FIGURE frame_cycles)
+     - ≤ 640 cycles
+     - 640
+     - bench ``test=workload``
+   * - west-to-east latency (FIGURE latency_cycles)
+     - ≤ 12,000 cycles
+     - 7,879 (offset 0 of each subband)
+     - bench ``test=workload``
+   * - signal routing layers
+     - M1 to M7
+     - M2 to M7
+     - sign-off routing, ``make check``
+   * - cells, synthesized (TAPS 12)
+     - plan: 48,027 at TAPS 12, the largest accepted (about 52,000 was an estimate before the RTL)
+     - 48,027; 51,175 placed standard cells (45,625 to 48,622 for TAPS 8 to 12, Dedispersion slice: design
+       plan, Size)
+     - sign-off size, ``make instance-classes``
+   * - mutants killed, all and control
+     - bars of the limits
+     - 90.0% and 75.0%
+     - sign-off mutants
+
+Sign-off's own clock figure ``clock_skew_ns`` (72.4 ps) takes every register of both modes at the midpoint of
+its early and late arrival, so in the shift mode it spans all the trees on clk_scan. The clock report gives it
+beside the target's reading (Clock insertion and skew).
+
+The worst setup path of each class at SS and the worst hold path of each mode at FF, with sign-off's slacks,
+are tabled in the release run's record (Release run of release 1.0, Worst paths by class).
+
+Closed
+~~~~~~
+
+* Hold repair at its causes (run 13, review rows L1 to L4). Macro clock branches, the shift-only balance of
+  clk_smp and clk_ring, and no padding of ends that meet the margin took the hold buffers from 2,130 to 255.
+* The outline frozen at RTL freeze, held as a goal on die_area_um2.
+* The final netlist proved equal to the RTL with shift off and in the functional mode, and to the placed netlist
+  in shift (``make equiv-final``, run 12).
+* Review rows C1 to C5 and P3 with their tests, the mutant draws with seeds 1 to 4 (run 11), and the full FIFO
+  bursts that catch 2/23 and 3/15, the two survivors that had no test (run 16).
+* DRC with four more window draws and no marker in a judged rule (run 17).
+* The hand-off views (``make handoff``, Hand-off views) and the integration notes (Integration notes).
+
+Open
+~~~~
+
+* The macros' typical-only timing views and every-cycle power make the paths through them, the power (80.9 mW)
+  and the drop (2.24% of 2.5%) estimates.
+* clk_core's skew with the macro clock pins counted is 76.6 ps of the 80 ps limit, because the macros lead the
+  registers on purpose. Over the registers it is 25.4 ps.
+* The flow times the functional mode only. Shift-mode hold rests on the shift balance and the west pins'
+  early window, and shows only in sign-off (+9.7 ps).
+* Sign-off's RTL comparison leaves 887 points of the arithmetic to random cycles. ``make equiv-final`` proves
+  them (run 12).
+* The DRC deck has checked 196 of the die's 325 windows over ten draws (run 24). The other 129 have never been
+  checked.
+* The control bar of mutant draw 2 stands at its limit (70.0%), because the check's proof that 2/99 is
+  equivalent runs out of time. Every other survivor of the five draws is listed with its reason in the review
+  table.
