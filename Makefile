@@ -21,7 +21,7 @@ RESULTS_DIR := $(BUILD)
 REPORTS_DIR := $(BUILD)/reports
 LOG_DIR := $(BUILD)/logs
 
-export PLATFORM_DIR THREADS MACRO_NAMES RESULTS_DIR REPORTS_DIR PIN_ORDER_FILE PNR_HOOKS
+export PLATFORM_DIR THREADS MACRO_NAMES RESULTS_DIR REPORTS_DIR PIN_ORDER_FILE PNR_HOOKS LAYOUT_SETTINGS
 export DESIGN_TOP := $(DESIGN)
 export SDC_FILE := $(FUNC_SDC)
 export SYNTH_NETLIST := $(BUILD)/synth.v
@@ -52,7 +52,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-LAYOUT_SCRIPTS := flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+LAYOUT_SCRIPTS := flow/settings.tcl $(LAYOUT_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 $(BUILD)/synth.stamp: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(SYNTH_SOURCES) tools/tools.mk $(FUNC_SDC) FORCE
 	$(call content_stamp,$(SYNTH_RUN) $(THREADS) $(MACRO_NAMES) $(PLATFORM_DIR)$(SYNTH_SETTINGS))
@@ -91,7 +91,8 @@ $(BUILD)/2_place.odb: $(BUILD)/detail_place.stamp
 	$(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/2_place.log flow/detail_place.tcl
 
 # Clock tree, routing and fill
-$(BUILD)/cts.stamp: $(BUILD)/2_place.odb $(FUNC_SDC) flow/cts.tcl flow/clock_latency.tcl $(LAYOUT_SCRIPTS) \
+$(BUILD)/cts.stamp: $(BUILD)/2_place.odb $(FUNC_SDC) flow/cts.tcl flow/local_gates.tcl flow/clock_latency.tcl \
+		$(LAYOUT_SCRIPTS) \
 		tools/tools.mk FORCE
 	$(call content_stamp,$(PNR_RUN) $(PLATFORM_DIR))
 

@@ -16,6 +16,11 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Faster cells on the trunk where a layout names them
+dict for {name master} $clock_trunk_masters {
+    [$block findInst [string map {/ \\/} $name]] swapMaster [$db findMaster $master]
+}
+
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {um} { ord::microns_to_dbu $um }
 proc plain_name {object} { string map {\\ {}} [$object getName] }
@@ -223,6 +228,8 @@ dict for {region prefix} $gates {
 lappend tree_nets [[[find_inst u_clock_mux_smp/u_mux] findITerm Y] getNet]
 lappend tree_nets [[[find_inst u_clock_mux_ring/u_mux] findITerm Y] getNet]
 set tree_nets [lmap net $tree_nets { $net getName }]
+source [file dirname [info script]]/local_gates.tcl
+split_local_gates
 set ::cts_tool_options {}
 source_hook cts
 estimate_parasitics -placement
@@ -253,6 +260,7 @@ foreach entry $macro_clocks {
 }
 set macro_buffers 0
 set branches 0
+set macro_branches {}
 dict for {group pins} $macro_pins {
     set source [lindex $group 0]
     set root_net [dict get $macro_roots $source]
@@ -262,6 +270,7 @@ dict for {group pins} $macro_pins {
     set x [expr {$root_x + $macro_branch_position * ($x - $root_x)}]
     set y [expr {$root_y + $macro_branch_position * ($y - $root_y)}]
     set branch_net [new_buffer $clock_trunk_buffer clock_macro_root_$branches $x $y $root_net]
+    lappend macro_branches [list clock_macro_root_${branches}_buffer $source [lmap pin $pins { lindex $pin 3 }]]
     incr branches
     set nets [dict create]
     foreach pin $pins {
@@ -321,6 +330,39 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 puts "Clock balance: $delay_cells delay cells"
+
+# Where a layout sets a skew aim, each macro branch follows the registers of its region: delay cells ahead of the
+# branch buffer until its pins are within the aim of the region's latest register at the slow corner
+if {$macro_clock_skew_aim ne ""} {
+    set source_regions {u_gate_pfb/u_icg pfb u_gate_subband/u_icg subband u_gate_transform/u_icg transform
+        u_gate_output/u_icg output u_clock_mux_core/u_mux core}
+    set regions [clock_region_pins]
+    set macro_delay_cells 0
+    foreach branch $macro_branches {
+        lassign $branch buffer_name source iterms
+        if {![dict exists $source_regions $source]} continue
+        set latest [tcl::mathfunc::max {*}[clock_latencies [dict get $regions [dict get $source_regions $source]] slow]]
+        set pins [lmap iterm $iterms { string cat [plain_name [$iterm getInst]] / [[$iterm getMTerm] getName] }]
+        set earliest [tcl::mathfunc::min {*}[clock_latencies $pins slow]]
+        set count [expr {int(round(($latest - $earliest - $macro_clock_skew_aim) / $clock_balance_step))}]
+        puts "Macro branch $buffer_name: pins from [format %.1f $earliest] ps, registers to [format %.1f $latest] ps,\
+            [expr {max($count, 0)}] delay cells"
+        if {$count < 1} continue
+        set buffer [find_inst $buffer_name]
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        lassign [center $buffer] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set net [new_buffer $clock_delay_buffer clock_macro_delay_$macro_delay_cells [expr {$x - 1.5 * ($k + 1)}] \
+                [expr {$y - 1.0}] $net]
+            incr macro_delay_cells
+        }
+        $input disconnect
+        $input connect $net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # In shift all the trees hang on clk_scan and are timed together, so the sample and ring trees, which are far
 # shorter than the core trees, get delay cells ahead of their muxes' scan inputs. The functional clocks don't pass

@@ -17,6 +17,9 @@ source_hook route
 
 # Global route; an overflow stops the stage here
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+dict for {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 file delete -force $reports/4_global_route_congestion.rpt
 global_route -congestion_report_file $reports/4_global_route_congestion.rpt -congestion_iterations 100 -verbose
 check_overflow $reports/4_global_route_congestion.rpt

@@ -141,11 +141,18 @@ set scan_enable_fanout 12
 set clock_corners {slow fast}
 set clock_spine_offset 18.0
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_masters {}
+set macro_clock_skew_aim {}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_rounds 3
 set clock_balance_step 24.0
 set macro_branch_position 0.4
+# Inferred gates are copied to clusters of at most this many flops and this span (width plus height, um), each
+# copy in a gate cell as fast as the leaf buffer that it replaces (about 37 ps at SS into 12 fF)
+set local_gate_cluster_size 25
+set local_gate_cluster_span 20.0
+set local_gate_master ICGx3_ASAP7_75t_L
 set scan_clock_delay_cells {smp 2 ring 7}
 set hold_margin 10
 # With no margin, repair after the tree gave slack back for area and leakage down to about 10 ps
@@ -153,7 +160,13 @@ set setup_margin 30
 
 # Routing
 set routing_adjustment 0.25
+set routing_layer_adjustments {}
 set route_slack_limit 25
 set route_time_limit 2400
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_SL}
+
+# Another layout of the same design sets its own values over these
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}

@@ -2,7 +2,8 @@
 #
 # Data-path cells go one Vt up (SLVT to LVT, LVT to RVT) where setup at the slow corner keeps the margin. The
 # footprints are equal, so no wire moves. Every cell of the clock network stays as built, because the tree has
-# only a few ps of skew room; flops are sinks, not part of the network, and may swap.
+# only a few ps of skew room. Flops stay too: their clock pins load the tree's leaves, and a swap moved the
+# arrivals enough to change the slack of paths with no swapped cell on them.
 
 set vt_swap_margin $::env(VT_SWAP_MARGIN)
 set vt_swap_rounds 4
@@ -75,6 +76,9 @@ set hold_before [worst_slack min]
 set setup_before [worst_slack max]
 puts "Vt swap: [dict size $clock_cells] clock network cells kept, setup $setup_before ps, hold $hold_before ps"
 
+# A path already under the margin only keeps its slack
+set vt_swap_floor [expr {min($vt_swap_margin, $setup_before)}]
+
 # Rounds from the cells with the most slack down, each undone on the paths that fall under the margin
 set swapped [dict create]
 foreach threshold [list [expr {$vt_swap_margin + 150}] [expr {$vt_swap_margin + 80}] [expr {$vt_swap_margin + 40}] \
@@ -83,7 +87,7 @@ foreach threshold [list [expr {$vt_swap_margin + 150}] [expr {$vt_swap_margin + 
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $clock_cells $inst] || [[$inst getMaster] isBlock]} continue
         set master_name [[$inst getMaster] getName]
-        if {[regexp {^(ICG|DLL|DHL|TAP|FILL|DECAP|TIE)} $master_name]} continue
+        if {[regexp {^(ICG|DLL|DHL|SDF|DFF|TAP|FILL|DECAP|TIE)} $master_name]} continue
         set higher [higher_vt_master $master_name]
         if {$higher eq "" || [$vt_db findMaster $higher] eq "NULL"} continue
         if {[output_slack $inst] < $threshold} continue
@@ -94,14 +98,23 @@ foreach threshold [list [expr {$vt_swap_margin + 150}] [expr {$vt_swap_margin + 
         swap_master $inst [higher_vt_master $master_name]
     }
     set undone 0
-    while {[worst_slack max] < $vt_swap_margin} {
+    while {[worst_slack max] < $vt_swap_floor} {
         set round_cells [dict create]
         foreach entry $round { dict set round_cells [string map {\\ {}} [[lindex $entry 0] getName]] $entry }
         set reverted 0
-        foreach path_end [find_timing_paths -path_delay max -slack_max $vt_swap_margin -group_path_count 2000 \
+        foreach path_end [find_timing_paths -path_delay max -slack_max $vt_swap_floor -group_path_count 2000 \
                 -endpoint_path_count 1] {
+            # The cells on the path, and the side loads of its nets, whose pins load its drivers
+            set names {}
             foreach pin [[$path_end path] pins] {
-                set inst_name [file dirname [get_full_name $pin]]
+                lappend names [file dirname [get_full_name $pin]]
+                foreach net [get_nets -quiet -of_objects $pin] {
+                    foreach load [get_pins -quiet -of_objects $net] {
+                        lappend names [file dirname [get_full_name $load]]
+                    }
+                }
+            }
+            foreach inst_name $names {
                 if {![dict exists $round_cells $inst_name]} continue
                 lassign [dict get $round_cells $inst_name] inst master_name
                 swap_master $inst $master_name

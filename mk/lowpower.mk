@@ -5,11 +5,11 @@ include tools/lowpower.mk
 LOWPOWER_DIR ?= build/lowpower
 LOWPOWER_SIGNOFF_CONFIG := signoff/$(DESIGN)_lowpower.toml
 
-# Local gates from the power analysis of release 1.1: groups of 8 bits and more, less the registers that load on
-# more than 80% of the workload's cycles, for which a gate costs more than it saves
+# Local gates from the power analysis of release 1.1: groups of 8 bits and more, less the polyphase sums, which
+# load on 87.5% of the workload's cycles, so that a gate would cost more than it saves. The transform region gets
+# none: its latest register leaves 4.3 ps of the skew budget, and its gates would save little (190 bits).
 LOCAL_GATE_MIN_BITS := 8
-LOCAL_GATE_EXCEPT := u_pfb/even_re_sum u_pfb/even_im_sum u_pfb/odd_re_sum u_pfb/odd_im_sum \
-	u_engine/sequence_count u_engine/sequencing u_engine/sb_read_time
+LOCAL_GATE_EXCEPT := u_pfb/even_re_sum u_pfb/even_im_sum u_pfb/odd_re_sum u_pfb/odd_im_sum u_engine u_spectral
 
 # Setup slack at the slow corner that the Vt recovery leaves on every path
 VT_SWAP_MARGIN := 40
@@ -18,10 +18,10 @@ LOWPOWER_MAKE = LOCAL_GATE_MIN_BITS=$(LOCAL_GATE_MIN_BITS) LOCAL_GATE_EXCEPT="$(
 	VT_SWAP_MARGIN=$(VT_SWAP_MARGIN) $(MAKE) --no-print-directory BUILD=$(LOWPOWER_DIR) \
 	DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_SCRIPT=$(LOWPOWER_SYNTH_SCRIPT) SYNTH_SOURCES=$(LOWPOWER_SYNTH_SOURCES) \
 	SYNTH_SETTINGS=" gates $(LOCAL_GATE_MIN_BITS) $(LOCAL_GATE_EXCEPT)" ECO_SETTINGS=" vt $(VT_SWAP_MARGIN)" \
-	LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
+	LAYOUT_SETTINGS=flow/lowpower_settings.tcl LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
 
 .PHONY: lowpower lowpower-place lowpower-cts lowpower-route lowpower-handoff lowpower-abstract lowpower-picture \
-	lowpower-checks lowpower-gated-share-bad lowpower-equiv lowpower-signoff
+	lowpower-checks lowpower-gated-share-bad lowpower-equiv lowpower-signoff leakage-report
 
 lowpower: eco-source
 	$(LOWPOWER_MAKE) flow
@@ -80,3 +80,11 @@ lowpower-signoff:
 	$(SIGNOFF) run $(LOWPOWER_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) lowpower-checks
 	$(MAKE) lowpower-equiv
+
+# Standard-cell leakage at the slow corner of any build's final layout (LEAKAGE_DEF for another)
+LEAKAGE_DEF ?= $(BUILD)/final.def
+
+leakage-report:
+	@mkdir -p $(REPORTS_DIR)
+	LEAKAGE_DEF=$(LEAKAGE_DEF) $(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/leakage_report.log flow/leakage_report.tcl \
+		> /dev/null && grep "^FIGURE" $(LOG_DIR)/leakage_report.log | tee $(REPORTS_DIR)/leakage_report.txt
