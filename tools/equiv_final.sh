@@ -82,6 +82,9 @@ for config in $configs; do
     sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|$clocks|" \
         -e "s|@WALL@|${wall[$config]}|" -e "s|@THREADS@|$threads|" ${template[$config]} > "$work/$config/job.yaml" \
         || fail "no job file for $config"
+    for key in ${EQUIV_JOB_KEYS:-}; do
+        echo "${key%%=*}: ${key#*=}" >> "$work/$config/job.yaml"
+    done
 done
 
 # Only exit 0 with no open point is a proof; the outer limit catches a checker that overruns its own budget
