@@ -60,10 +60,6 @@ clocks=$(python3 -c 'import json; print(", ".join("'\''%s'\''" % c["port"] for c
 liberty=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|$clocks|" \
     -e "s|@WALL@|$wall|" -e "s|@THREADS@|$threads|" tools/equiv_job.yaml > "$work/job.yaml" || fail "no job file"
-# Keys of a layout's own, as KEY=VALUE words (release 2.0's inferred clock gates and their copies)
-for key in ${EQUIV_JOB_KEYS:-}; do
-    echo "${key%%=*}: ${key#*=}" >> "$work/job.yaml"
-done
 
 # Only exit 0 is a proof; the outer limit catches a checker that overruns its own budget
 cd "$work"

@@ -5,8 +5,15 @@ set -uo pipefail
 
 threads=$1
 configs="off func shift"
-declare -A wall=([off]=$2 [func]=$3 [shift]=$4)
-declare -A template=([off]=tools/equiv_job.yaml [func]=tools/equiv_func_job.yaml [shift]=tools/equiv_shift_job.yaml)
+declare -A wall=([off]=$2 [func]=$3 [shift]=$4 [gates]=$4)
+declare -A template=([off]=tools/equiv_job.yaml [func]=tools/equiv_func_job.yaml [shift]=tools/equiv_shift_job.yaml
+    [gates]=tools/equiv_gates_job.yaml)
+
+# A layout that copies its inferred clock gates (EQUIV_GATE_COPIES=1) proves the placed netlist against the RTL,
+# where each gate is still whole, and the final netlist against the placed one with the copies paired to it
+if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
+    configs="off func shift gates"
+fi
 scan_out=scan_out
 
 fail() {
@@ -65,10 +72,19 @@ write_netlist() {
         $PNR_TOOL -exit -no_init -no_splash -threads "$threads" -log "$4" tools/equiv_netlist.tcl \
         > /dev/null 2>&1 && test -s "$2" || { tail -n 5 "$4"; fail "no netlist $2"; }
 }
-write_netlist "$final" "$work/off/in/net.v" "$scan_out" "$work/netlist_off.log"
+rtl_side=$final
+if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
+    rtl_side=$placed
+fi
+write_netlist "$rtl_side" "$work/off/in/net.v" "$scan_out" "$work/netlist_off.log"
 write_netlist "$final" "$work/shift/in/final.v" "" "$work/netlist_final.log"
 write_netlist "$placed" "$work/shift/in/place.v" "" "$work/netlist_place.log"
-cp "$work/shift/in/final.v" "$work/func/in/net.v" || fail "no netlist for func"
+if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
+    cp "$work/shift/in/place.v" "$work/func/in/net.v" || fail "no netlist for func"
+    cp "$work/shift/in/place.v" "$work/shift/in/final.v" "$work/gates/in/" || fail "no netlists for gates"
+else
+    cp "$work/shift/in/final.v" "$work/func/in/net.v" || fail "no netlist for func"
+fi
 
 for config in off func; do
     cp -r "$stages" "$work/$config/in/stages" || fail "stages not copied"
@@ -82,9 +98,6 @@ for config in $configs; do
     sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|$clocks|" \
         -e "s|@WALL@|${wall[$config]}|" -e "s|@THREADS@|$threads|" ${template[$config]} > "$work/$config/job.yaml" \
         || fail "no job file for $config"
-    for key in ${EQUIV_JOB_KEYS:-}; do
-        echo "${key%%=*}: ${key#*=}" >> "$work/$config/job.yaml"
-    done
 done
 
 # Only exit 0 with no open point is a proof; the outer limit catches a checker that overruns its own budget

@@ -2,5 +2,6 @@
 LOWPOWER_SYNTH_SCRIPT := tools/synth_lowpower.tcl
 LOWPOWER_SYNTH_SOURCES := tools/synth.tcl
 
-# The equivalence checker lets the layout's copies of an inferred gate stand for it
-LOWPOWER_EQUIV_KEYS := cloned_gates=allow
+# The final netlist's copies of the inferred gates are paired with the placed netlist's gates, and the placed
+# netlist is proved against the RTL
+LOWPOWER_EQUIV_ENV := EQUIV_GATE_COPIES=1
