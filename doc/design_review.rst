@@ -312,6 +312,42 @@ argument.
      - The read value of CONTROL is {mask, 7 zeros, enable}, and the resend sends the same word. The reset
        value is 0.
      - ``mask_control`` (reset value and read-back of CONTROL with enable and mask)
+   * - D1
+     - A local gate at its group's centre adds a clock stage: about 40 ps at SS puts the gated flops near
+       355 ps, over the 350 ps insertion limit and the 80 ps skew from the earliest macro pin, where the
+       transform region has 4 ps of room.
+     - high
+     - Gates are copied to clusters of at most 25 flops within 20 um, at the cluster's centre, ahead of the
+       tree. The transform units and the free tree get none. The gated trees still end 25 to 35 ps late, so the
+       trunk gets faster cells (LVT clock mux, ICGx5p33DC regional gates, BUFx16f buffers) and each clk_core
+       macro branch gets delay cells until its pins lead the latest register by no more than the skew aim.
+     - The per-region clock report on the final layout at SS, TT and FF (``make lowpower-checks``), and
+       sign-off's clocks and slack checks in ``make lowpower-signoff``
+   * - D2
+     - A leaf driver on the latest transform branch swapped to a higher Vt slows by more than the 4 ps of room
+       while setup improves, and nothing measures the tree afterwards.
+     - medium
+     - The Vt recovery keeps every cell of the clock network and every flop, whose clock pins load the leaves.
+       The flow's per-region clock table is written after the swap and again after the hold repair.
+     - ``make lowpower-vt-swap-check`` (the listing of swapped cells, none in the clock network; it fails on a
+       list with a trunk buffer added), ``5_vt_swap_clock_regions.rpt`` and the final clock report
+   * - D3
+     - The power breakdown added leakage twice (82.6 mW against 80.9 mW), and the macro share comes from the
+       typical-only views.
+     - medium
+     - The breakdown is taken from sign-off's report.json and power/instances.tsv, with the macros' 63.0 mW
+       split into 40.4 mW from the views and 22.6 mW from the specification's estimates. The goal is on
+       ``power_mw - macro_power_mw``.
+     - Run 26 (release 1.1) and the power check of ``make lowpower-signoff`` (release 2.0), both at TT on the
+       locked workload, with ``scripts/power_breakdown.py``
+   * - D4
+     - A share script that counts flops behind any gate reports about 97.5% where the regional gates clock
+       94.5%.
+     - low
+     - The share counts the four gates of the RTL by instance, and refuses a gate whose enable is not its
+       unit's enable flop. The free tree gets no local gates.
+     - ``make gated-share`` on the final layout, and ``make lowpower-gated-share-bad``, which names an inferred
+       gate as regional and must see the check fail
 
 Rows L1 to L4 come from tracing the layout's repairs and clock readings (run 13). Rows C1 to C5 come from a
 second reading of the changed interface and plan, with nothing run. The reader also
@@ -328,6 +364,11 @@ because the bench may have twelve runs, and ``sync`` and ``early`` share another
 patched RTL in the ECO configuration's bench check (``signoff run signoff/dedispersion_slice_mask.toml --only
 design,bench``), with coverage at 976 of 976 lines and 386 of 386 branches. Not tested: a sample reset with a
 mask set, and the mask copy landing in the exact cycle of a first beat (row M2), which the ring can't aim at.
+
+Rows D1 to D4 come from a reading of the release 2.0 plan with the released layout's clock report, nothing run.
+The same reading found these sound: the local gates' enables include the synchronous reset, SE on ``scan_en``
+opens every local gate in shift, Vt swaps on data cells only help hold at FF, and the transform clock-off share
+follows the unchanged regional enable.
 
 Surviving mutants
 -----------------

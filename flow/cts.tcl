@@ -331,20 +331,23 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
 }
 puts "Clock balance: $delay_cells delay cells"
 
-# Where a layout sets a skew aim, each macro branch follows the registers of its region: delay cells ahead of the
-# branch buffer until its pins are within the aim of the region's latest register at the slow corner
+# Where a layout sets a skew aim, the clk_core macro branches follow the registers: delay cells ahead of each
+# branch buffer until its pins are within the aim of the clock's latest register at the slow corner. The aim is
+# read by the tree stage's estimates, which come out 12 to 22 ps short of the routed spread.
 if {$macro_clock_skew_aim ne ""} {
-    set source_regions {u_gate_pfb/u_icg pfb u_gate_subband/u_icg subband u_gate_transform/u_icg transform
-        u_gate_output/u_icg output u_clock_mux_core/u_mux core}
+    set sources {u_gate_pfb/u_icg u_gate_subband/u_icg u_gate_transform/u_icg u_gate_output/u_icg u_clock_mux_core/u_mux}
     set regions [clock_region_pins]
+    set latest 0.0
+    foreach region {pfb subband transform output core enable} {
+        set latest [tcl::mathfunc::max $latest {*}[clock_latencies [dict get $regions $region] slow]]
+    }
     set macro_delay_cells 0
     foreach branch $macro_branches {
         lassign $branch buffer_name source iterms
-        if {![dict exists $source_regions $source]} continue
-        set latest [tcl::mathfunc::max {*}[clock_latencies [dict get $regions [dict get $source_regions $source]] slow]]
+        if {$source ni $sources} continue
         set pins [lmap iterm $iterms { string cat [plain_name [$iterm getInst]] / [[$iterm getMTerm] getName] }]
         set earliest [tcl::mathfunc::min {*}[clock_latencies $pins slow]]
-        set count [expr {int(round(($latest - $earliest - $macro_clock_skew_aim) / $clock_balance_step))}]
+        set count [expr {int(ceil(($latest - $earliest - $macro_clock_skew_aim) / $clock_balance_step))}]
         puts "Macro branch $buffer_name: pins from [format %.1f $earliest] ps, registers to [format %.1f $latest] ps,\
             [expr {max($count, 0)}] delay cells"
         if {$count < 1} continue

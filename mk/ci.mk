@@ -4,11 +4,12 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check function-check eco-function-check early-check
+.PHONY: ci model-check function-check eco-function-check early-check lowpower-place-check lowpower-early-check
 
-ci: model-check function-check eco-function-check engine-assertions place check shift-hold-proof equiv early-check
-	@echo "ci: model, function (release 1.0 and 1.1), engine assertion, flow, floorplan, shift hold, equivalence and early" \
-		"checks passed"
+ci: model-check function-check eco-function-check engine-assertions place check shift-hold-proof equiv early-check \
+		lowpower-place-check lowpower-early-check
+	@echo "ci: model, function (releases 1.0 and 1.1, whose sources release 2.0 shares), engine assertion, flow," \
+		"floorplan, shift hold, equivalence and early checks passed, the last four on releases 1.0 and 2.0"
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -25,3 +26,13 @@ eco-function-check: eco-source
 
 early-check: $(BUILD)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+# Release 2.0 through global placement and the stitch: flow and floorplan checks and the placed netlist's
+# equivalence with its clock-gating hints, then its early check
+lowpower-place-check: lowpower-place
+	$(LOWPOWER_MAKE) check
+	$(LOWPOWER_MAKE) equiv
+
+lowpower-early-check: lowpower-place
+	$(SIGNOFF) run $(LOWPOWER_SIGNOFF_CONFIG) --early $(LOWPOWER_DIR)/2_place.def -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-lowpower-early

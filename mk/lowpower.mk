@@ -15,13 +15,14 @@ LOCAL_GATE_EXCEPT := u_pfb/even_re_sum u_pfb/even_im_sum u_pfb/odd_re_sum u_pfb/
 VT_SWAP_MARGIN := 40
 
 LOWPOWER_MAKE = LOCAL_GATE_MIN_BITS=$(LOCAL_GATE_MIN_BITS) LOCAL_GATE_EXCEPT="$(LOCAL_GATE_EXCEPT)" \
-	VT_SWAP_MARGIN=$(VT_SWAP_MARGIN) $(MAKE) --no-print-directory BUILD=$(LOWPOWER_DIR) \
+	VT_SWAP_MARGIN=$(VT_SWAP_MARGIN) $(LOWPOWER_EQUIV_ENV) $(MAKE) --no-print-directory BUILD=$(LOWPOWER_DIR) \
 	DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_SCRIPT=$(LOWPOWER_SYNTH_SCRIPT) SYNTH_SOURCES=$(LOWPOWER_SYNTH_SOURCES) \
 	SYNTH_SETTINGS=" gates $(LOCAL_GATE_MIN_BITS) $(LOCAL_GATE_EXCEPT)" ECO_SETTINGS=" vt $(VT_SWAP_MARGIN)" \
 	LAYOUT_SETTINGS=flow/lowpower_settings.tcl LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
 
 .PHONY: lowpower lowpower-place lowpower-cts lowpower-route lowpower-handoff lowpower-abstract lowpower-picture \
-	lowpower-checks lowpower-gated-share-bad lowpower-equiv lowpower-signoff leakage-report
+	lowpower-checks lowpower-gated-share-bad lowpower-vt-swap-check lowpower-equiv lowpower-signoff \
+	leakage-report
 
 lowpower: eco-source
 	$(LOWPOWER_MAKE) flow
@@ -56,7 +57,7 @@ lowpower-picture: lowpower
 
 # The regional share counts the four gates of the RTL alone: named with an inferred gate, the check must fail
 lowpower-gated-share-bad: lowpower
-	@gate=$$(grep -o -m1 '[^ ]*clockgate[^ ]*_leaf0 ICG[^ ]*' $(LOWPOWER_DIR)/final.def | cut -d' ' -f1); \
+	@gate=$$(awk '$$1 == "-" && $$3 ~ /^ICG/ && $$2 !~ /^u_gate_/ { print $$2; exit }' $(LOWPOWER_DIR)/final.def); \
 	test -n "$$gate" || { echo "lowpower-gated-share-bad: FAIL: no inferred gate in the layout"; exit 1; }; \
 	if $(PYTHON) scripts/gated_share.py --def $(LOWPOWER_DIR)/final.def --lef-dir $(PLATFORM_DIR)/lef \
 		--regional-gate u_gate_pfb/u_icg --regional-gate u_gate_subband/u_icg \
@@ -65,9 +66,16 @@ lowpower-gated-share-bad: lowpower
 		echo "lowpower-gated-share-bad: FAIL: an inferred gate was counted as regional"; exit 1; \
 	else echo "lowpower-gated-share-bad: the check refused the inferred gate $$gate, as it must"; fi
 
+# No cell of the clock network among the Vt recovery's swaps
+lowpower-vt-swap-check: lowpower
+	$(PYTHON) scripts/vt_swap_check.py $(LOWPOWER_DIR)/reports/5_vt_swap_cells.txt --def $(LOWPOWER_DIR)/final.def \
+		--lef-dir $(PLATFORM_DIR)/lef
+
 lowpower-checks: lowpower
 	$(LOWPOWER_MAKE) $(LOWPOWER_CHECKS)
 	$(MAKE) lowpower-gated-share-bad
+	$(MAKE) lowpower-vt-swap-check
+	$(LOWPOWER_MAKE) leakage-report
 
 lowpower-equiv: lowpower
 	$(LOWPOWER_MAKE) equiv-final

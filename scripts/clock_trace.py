@@ -113,3 +113,27 @@ class ClockNetwork:
                 else:
                     others.append((instance, pin))
         return sinks, others
+
+    def clock_cells(self, ports=("clk_core", "clk_smp", "clk_ring", "clk_scan")):
+        """Buffers, gates and muxes of every clock tree: the cells that a trace passes on its way to the sinks."""
+        cells = set()
+        stack = [self.port_nets.get(port) for port in ports]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.loads.get(net, []):
+                master = self.components[instance]["master"]
+                if self.masters[master]["block"]:
+                    continue
+                if GATE_MASTERS.match(master) and pin == "CLK":
+                    cells.add(plain_name(instance))
+                    stack.append(self.output(instance))
+                elif self.pin(instance, pin)[1] == "CLOCK":
+                    continue
+                elif BUFFER_MASTERS.match(master) or CLOCK_MUX.match(plain_name(instance)):
+                    cells.add(plain_name(instance))
+                    stack.append(self.output(instance))
+        return cells

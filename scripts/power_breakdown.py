@@ -8,7 +8,7 @@ import json
 import re
 import sys
 
-from clock_trace import BUFFER_MASTERS, GATE_MASTERS, LATCH_MASTERS, ClockNetwork, plain_name
+from clock_trace import LATCH_MASTERS, ClockNetwork, plain_name
 
 FLOP_MASTERS = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
 PHYSICAL_MASTERS = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*")
@@ -34,29 +34,7 @@ def main():
         total_mw = figures["power_mw"]
         macro_mw = figures["macro_power_mw"]
         network = ClockNetwork(args.def_file, args.lef_dir)
-        clock_cells = set()
-        # Buffers, gates and muxes of every clock tree: the cells that a trace passes on its way to a sink
-        for port in ("clk_core", "clk_smp", "clk_ring", "clk_scan"):
-            net = network.port_nets.get(port)
-            stack = [net]
-            seen = set()
-            while stack:
-                net = stack.pop()
-                if net is None or net in seen:
-                    continue
-                seen.add(net)
-                for instance, pin in network.loads.get(net, []):
-                    master = network.components[instance]["master"]
-                    if network.masters[master]["block"]:
-                        continue
-                    if GATE_MASTERS.match(master) and pin == "CLK":
-                        clock_cells.add(plain_name(instance))
-                        stack.append(network.output(instance))
-                    elif network.pin(instance, pin)[1] == "CLOCK":
-                        continue
-                    elif BUFFER_MASTERS.match(master) or "u_clock_mux" in instance:
-                        clock_cells.add(plain_name(instance))
-                        stack.append(network.output(instance))
+        clock_cells = network.clock_cells()
         rows = list(csv.DictReader(open(args.instances), delimiter="\t"))
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"FAIL: {error}")
