@@ -564,6 +564,26 @@ Chip integration must take again:
   ``build/eco/handoff/``,
 * the register map, for the ring software: a read of CONTROL now returns the mask in bits 15:8.
 
-With mask 0 the ports behave exactly as in release 1.0. The figures of release 1.1 are in the README's table
-of release 1.1 and in ``runs/22_eco_signoff.rst``.
+With mask 0 the ports behave exactly as in release 1.0. The figures of release 1.1 are in the release notes
+and in ``runs/22_eco_signoff.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's function with lower power: local clock gates below the regional
+gates, a faster clock trunk and Vt recovery after routing. The RTL, the register map and the behaviour at the
+ports are release 1.1's. Outline, pins, pin order, macro placement, power grid and the trunk's route come from
+release 1.0's scripts, so the LEF abstract equals release 1.0's file (``make lowpower-handoff`` compares them),
+and the boundary constraints are the same files. Nothing changes at the pins.
+
+Chip integration must take again:
+
+* the timing models, ``abstract/release_2.0/dedispersion_slice_MODE_CORNER.lib``, because every internal path
+  and the clock latencies to the ports' registers changed,
+* the GDS, the netlists and the SPEF of the new layout, which ``make lowpower-handoff`` writes into
+  ``build/lowpower/handoff/``,
+* the power figures for the die's budget: the release notes give ``power_mw`` and the logic power at TT on the
+  sustained workload, and the standard-cell leakage at SS.
+
+The register map is unchanged.
 

@@ -14,6 +14,21 @@ dedispersion_slice,setup_slack_ns,0.127757
 dedispersion_slice,synth_cells,48027
 dedispersion_slice,timed_endpoints,38478
 dedispersion_slice,wire_length_um,317880
+dedispersion_slice-lowpower,bench_frame_cycles,640
+dedispersion_slice-lowpower,bench_latency_cycles,7879
+dedispersion_slice-lowpower,cell_area_um2,7761.6
+dedispersion_slice-lowpower,core_area_um2,30051.7
+dedispersion_slice-lowpower,die_area_um2,31659
+dedispersion_slice-lowpower,excepted_endpoints,258
+dedispersion_slice-lowpower,exceptions,29
+dedispersion_slice-lowpower,hold_slack_ns,0.008806
+dedispersion_slice-lowpower,max_delays_ns,14.8828
+dedispersion_slice-lowpower,period_ns,0.976562
+dedispersion_slice-lowpower,power_mw,77.4287
+dedispersion_slice-lowpower,setup_slack_ns,0.047023
+dedispersion_slice-lowpower,synth_cells,46060
+dedispersion_slice-lowpower,timed_endpoints,39058
+dedispersion_slice-lowpower,wire_length_um,311333
 dedispersion_slice-mask,bench_frame_cycles,640
 dedispersion_slice-mask,bench_latency_cycles,7879
 dedispersion_slice-mask,cell_area_um2,8038.19
