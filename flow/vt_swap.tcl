@@ -131,7 +131,11 @@ foreach threshold [list [expr {$vt_swap_margin + 150}] [expr {$vt_swap_margin + 
         setup [worst_slack max] ps, hold [worst_slack min] ps"
 }
 
+# Slower data cells should only help hold at FF, but a swap also changes the load on its driver
 set hold_after [worst_slack min]
+if {$hold_after < $hold_before} {
+    error "Vt swap: hold fell from $hold_before to $hold_after ps"
+}
 puts "Vt swap: [dict size $swapped] cells one Vt up, setup [worst_slack max] ps, hold $hold_after ps\
     (was $hold_before)"
 set stream [open $reports/5_vt_swap_cells.txt w]

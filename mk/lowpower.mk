@@ -11,6 +11,9 @@ LOWPOWER_SIGNOFF_CONFIG := signoff/$(DESIGN)_lowpower.toml
 LOCAL_GATE_MIN_BITS := 8
 LOCAL_GATE_EXCEPT := u_pfb/even_re_sum u_pfb/even_im_sum u_pfb/odd_re_sum u_pfb/odd_im_sum u_engine u_spectral
 
+# Release 1.1's standard-cell leakage at SS (run 26), which release 2.0's must stay under
+RELEASE_1_1_LEAKAGE_MW := 0.6870
+
 # Setup slack at the slow corner that the Vt recovery leaves on every path
 VT_SWAP_MARGIN := 40
 
@@ -75,7 +78,7 @@ lowpower-checks: lowpower
 	$(LOWPOWER_MAKE) $(LOWPOWER_CHECKS)
 	$(MAKE) lowpower-gated-share-bad
 	$(MAKE) lowpower-vt-swap-check
-	$(LOWPOWER_MAKE) leakage-report
+	$(LOWPOWER_MAKE) leakage-report LEAKAGE_MAX_MW=$(RELEASE_1_1_LEAKAGE_MW)
 
 lowpower-equiv: lowpower
 	$(LOWPOWER_MAKE) equiv-final
@@ -89,10 +92,16 @@ lowpower-signoff:
 	$(MAKE) lowpower-checks
 	$(MAKE) lowpower-equiv
 
-# Standard-cell leakage at the slow corner of any build's final layout (LEAKAGE_DEF for another)
+# Standard-cell leakage at the slow corner of any build's final layout (LEAKAGE_DEF for another), and below
+# LEAKAGE_MAX_MW where that is given
 LEAKAGE_DEF ?= $(BUILD)/final.def
+LEAKAGE_MAX_MW ?=
 
 leakage-report:
 	@mkdir -p $(REPORTS_DIR)
 	LEAKAGE_DEF=$(LEAKAGE_DEF) $(PNR_RUN) $(PNR_LOG_OPTION) $(LOG_DIR)/leakage_report.log flow/leakage_report.tcl \
 		> /dev/null && grep "^FIGURE" $(LOG_DIR)/leakage_report.log | tee $(REPORTS_DIR)/leakage_report.txt
+	@awk -v limit="$(LEAKAGE_MAX_MW)" '$$2 == "cell_leakage_ss_mw" { found = 1; value = $$3 } \
+		END { if (!found) { print "leakage-report: FAIL: no cell leakage figure"; exit 1 } \
+		if (limit != "" && value >= limit) { print "leakage-report: FAIL: " value " mW, not below " limit " mW"; exit 1 } }' \
+		$(REPORTS_DIR)/leakage_report.txt
