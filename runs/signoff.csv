@@ -22,6 +22,7 @@ dedispersion_slice-lowpower,die_area_um2,31659
 dedispersion_slice-lowpower,excepted_endpoints,258
 dedispersion_slice-lowpower,exceptions,29
 dedispersion_slice-lowpower,hold_slack_ns,0.008806
+dedispersion_slice-lowpower,logic_power_mw,14.415
 dedispersion_slice-lowpower,max_delays_ns,14.8828
 dedispersion_slice-lowpower,period_ns,0.976562
 dedispersion_slice-lowpower,power_mw,77.4287
