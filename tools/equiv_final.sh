@@ -98,6 +98,10 @@ for config in $configs; do
     sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|$clocks|" \
         -e "s|@WALL@|${wall[$config]}|" -e "s|@THREADS@|$threads|" ${template[$config]} > "$work/$config/job.yaml" \
         || fail "no job file for $config"
+    # Shift opens every gate, but the copies still have to pair with their gate
+    if [ -n "${EQUIV_GATE_COPIES:-}" ] && [ "$config" = shift ]; then
+        echo "cloned_gates: allow" >> "$work/$config/job.yaml"
+    fi
 done
 
 # Only exit 0 with no open point is a proof; the outer limit catches a checker that overruns its own budget
