@@ -24,7 +24,7 @@ LOWPOWER_MAKE = LOCAL_GATE_MIN_BITS=$(LOCAL_GATE_MIN_BITS) LOCAL_GATE_EXCEPT="$(
 	LAYOUT_SETTINGS=flow/lowpower_settings.tcl LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
 
 .PHONY: lowpower lowpower-place lowpower-cts lowpower-route lowpower-handoff lowpower-abstract lowpower-picture \
-	lowpower-checks lowpower-gated-share-bad lowpower-vt-swap-check lowpower-equiv lowpower-signoff \
+	lowpower-checks lowpower-gated-share-bad lowpower-vt-swap-check lowpower-scan-order lowpower-equiv lowpower-signoff \
 	leakage-report
 
 lowpower: eco-source
@@ -74,10 +74,16 @@ lowpower-vt-swap-check: lowpower
 	$(PYTHON) scripts/vt_swap_check.py $(LOWPOWER_DIR)/reports/5_vt_swap_cells.txt --def $(LOWPOWER_DIR)/final.def \
 		--lef-dir $(PLATFORM_DIR)/lef
 
+# Chains of the final layout against the stitching table, ahead of the proofs
+lowpower-scan-order: lowpower
+	$(LOWPOWER_MAKE) $(LOWPOWER_DIR)/checks/layout.v
+	$(PYTHON) scripts/scan_order.py --netlist $(LOWPOWER_DIR)/checks/layout.v --chains $(LOWPOWER_DIR)/scan_chains.txt
+
 lowpower-checks: lowpower
 	$(LOWPOWER_MAKE) $(LOWPOWER_CHECKS)
 	$(MAKE) lowpower-gated-share-bad
 	$(MAKE) lowpower-vt-swap-check
+	$(MAKE) lowpower-scan-order
 	$(LOWPOWER_MAKE) leakage-report LEAKAGE_MAX_MW=$(RELEASE_1_1_LEAKAGE_MW)
 
 lowpower-equiv: lowpower
