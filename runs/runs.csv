@@ -24,3 +24,8 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23_release_1_1,2026-12-24,sign-off,48.7,0.0,9.1,0,0,8038,signoff --release of the ECO configuration on the run 22 layout at c551cc4; SIGNOFF PASS with 31 checks; release true; release 1.1
 24_drc_draws,2026-12-24,sign-off drc,,,,,0,,signoff --only drc with seeds 5 to 9 on release 1.0; 0 judged markers in each; 196 of 325 windows covered by the default draw and seeds 1 to 9
 25_make_signoff,2026-12-24,sign-off,127.8,0.0,9.7,0,0,,make signoff from a clean build at f4e6362 (release 1.1 in the repository); SIGNOFF PASS with 30 checks; rebuilt 7/7 and record 17/17; release 1.0 unchanged
+26_power_analysis,2026-12-25,sign-off power,,,,,,,release 1.1's layout at TT: power_mw 80.946; macro 63.007; logic 17.940; standard-cell leakage at SS 0.687 mW; enable duty of 431 inferred gates; goals of release 2.0 set from it
+27_lowpower_development,2026-12-25,final,40.0,0.0,10.1,0,0,7762,release 2.0 trials: gate copies per flop cluster; faster trunk; macro branches follow the registers; M6 adjustment 0.05; Vt recovery of 7330 cells; placed proof against the RTL inconclusive
+28_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,make lowpower-signoff from a clean build at 96b9414; SIGNOFF FAIL on the record check alone (logic_power_mw had no row)
+29_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,signoff run on run 28's build at 5906cb0; SIGNOFF PASS with 30 checks; goals 5/5; logic 14.415 mW; power 77.429 mW; own checks passed; RTL proof of the placed netlist inconclusive
+30_make_signoff,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from a clean build at fc4c240 with release 2.0's shared flow changes; SIGNOFF PASS with 30 checks; rebuilt 7/7 and record 17/17; release 1.0 unchanged
