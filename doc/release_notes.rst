@@ -6,6 +6,141 @@ release run of the sign-off command (``signoff run ... --release``) that ends in
 below gives the runs that built and signed it off, its figures, what it closed and what it left open. Every
 figure names the run that made it, and the newest release comes first.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's function for lower workload power. The RTL, the bench and the
+design description are release 1.1's (the patched copy that ``make eco-source`` builds), and ``make lowpower``
+builds it in ``build/lowpower/`` with release 1.0's scripts and the settings of ``flow/lowpower_settings.tcl``
+over them. Synthesis infers local clock gates for register groups of 8 bits and more in the polyphase, subband
+and output regions (164 gates over 2,531 bits), the tree stage copies them to clusters of nearby flops (92
+copies), the trunk takes faster cells and the macro branches follow the registers, and after routing 7,330
+data-path cells go one Vt up. Outline, pins, pin order, macro placement, power grid, trunk route and regional
+gate positions are release 1.0's, so the LEF abstract equals release 1.0's file. The analysis behind it is run
+26 and the development run 27. The sign-off configuration is ``signoff/dedispersion_slice_lowpower.toml``.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 18 40
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - 28
+     - ``make lowpower-signoff`` from a clean build
+     - 96b9414
+     - SIGNOFF FAIL on the record check alone: the goal's logic power had no row. 29 checks passed, the goals
+       among them.
+   * - 29
+     - the sign-off step of run 28, ``signoff run signoff/dedispersion_slice_lowpower.toml``, on run 28's
+       build, then ``make lowpower-checks`` and ``make lowpower-equiv``
+     - 5906cb0
+     - SIGNOFF PASS with 30 checks, goals 5/5, rebuilt 7/7, record 18/18. The own checks passed. The proofs
+       of the final netlist against the placed one in shift and with the gate copies paired passed, and the
+       placed netlist's proof against the RTL ended inconclusive (open).
+   * - 30
+     - ``make signoff`` from a clean build (release 1.0)
+     - fc4c240
+     - SIGNOFF PASS with 30 checks, rebuilt 7/7 and record 17/17, figures unchanged
+   * - 31
+     - ``signoff run signoff/dedispersion_slice_lowpower.toml --release`` on run 28's layout
+     - 7bcb3a3
+     - SIGNOFF PASS with 30 checks under the release bars, release true, nothing not run (37 minutes)
+
+Results
+~~~~~~~
+
+Before and after, release 1.1 (runs 22 and 26) against release 2.0 (run 28), sign-off figures unless named:
+
+=========================================  ===============  ===============
+Figure                                     Release 1.1      Release 2.0
+=========================================  ===============  ===============
+power_mw, TT, workload                     80.946           77.429
+macro_power_mw (views and estimates)       63.007           63.014
+logic power (power_mw - macro_power_mw)    17.940           14.415 (-19.6%)
+register internal power                    9.589            6.821
+clock network                              4.847            4.361
+combinational                              3.504            3.233
+leakage inside those, TT                   1.676            1.597
+standard-cell leakage at SS (own)          0.687            0.321
+setup func SS / TT / FF (ps)               +48.7 / +280.2   +47.0 / +257.4
+                                           / +353.8         / +318.8
+hold FF, func / shift (ps)                 +9.1 / +9.1      +9.3 / +8.8
+clk_core insertion, skew at SS (own)       328.9, 76.5      321.3, 73.7
+clk_smp insertion, skew at SS (own)        200.0, 72.2      190.2, 56.1
+logic cells, cell area (um2)               47,974, 8,038.2  46,003, 7,761.6
+local gates                                0                256 (164 inferred, 92 copies)
+hold buffers                               255              754
+SLVT share (own)                           18.25%           6.30%
+gated share (own)                          94.54%           94.54%
+static IR drop, worst rail                 2.24%            2.15%
+wire length (um)                           332,883          311,333
+=========================================  ===============  ===============
+
+Insertion and skew by region and corner (own clock report, nominal, macro pins included):
+
+===========  ===========  ======  ====================  ====================
+Clock        Region       Corner  Release 1.1 (ps)      Release 2.0 (ps)
+                                  latest / skew         latest / skew
+===========  ===========  ======  ====================  ====================
+clk_core     polyphase    SS      319.7 / 54.7          321.3 / 51.9
+clk_core     polyphase    TT      232.4 / 41.8          239.3 / 38.9
+clk_core     polyphase    FF      185.3 / 35.3          194.9 / 32.5
+clk_core     subband      SS      310.7 / 44.4          312.8 / 65.2
+clk_core     subband      TT      226.2 / 32.6          230.8 / 44.2
+clk_core     subband      FF      180.5 / 26.5          186.6 / 33.2
+clk_core     transform    SS      328.7 / 76.2          302.6 / 36.9
+clk_core     transform    TT      237.1 / 55.9          223.8 / 28.0
+clk_core     transform    FF      187.0 / 45.1          180.6 / 23.0
+clk_core     output       SS      320.0 / 6.5           313.0 / 17.8
+clk_core     output       TT      232.0 / 5.2           232.0 / 12.8
+clk_core     output       FF      183.4 / 4.7           187.1 / 10.6
+clk_core     free tree    SS      328.9 / 72.3          311.3 / 56.2
+clk_core     free tree    TT      239.4 / 51.3          231.2 / 40.8
+clk_core     free tree    FF      188.6 / 38.5          186.1 / 32.0
+clk_core     all regions  SS      328.9 / 76.5          321.3 / 73.7
+clk_core     all regions  TT      239.4 / 58.3          239.3 / 52.7
+clk_core     all regions  FF      188.6 / 46.6          194.9 / 41.6
+clk_smp      free tree    SS      200.0 / 72.2          190.2 / 56.1
+clk_smp      free tree    TT      145.6 / 55.3          139.7 / 44.4
+clk_smp      free tree    FF      116.2 / 46.4          111.8 / 37.7
+===========  ===========  ======  ====================  ====================
+
+Closed
+~~~~~~
+
+* Logic power 14.415 mW, 80.4% of release 1.1's 17.940 mW (goal at most 90%), and total power 77.429 mW
+  against 80.946 mW (run 28, goals 5 of 5).
+* Standard-cell leakage at SS 0.321 mW against 0.687 mW.
+* Every target of the specification holds (the README's table), with the LEF abstract equal to release 1.0's.
+* Review rows D1 to D4 have their fixes and checks (Design review).
+
+Open
+~~~~
+
+* The own proof of the netlist against the patched RTL ends inconclusive: the equivalence checker pairs none of
+  the 164 inferred gates with the RTL's enables, and refuses ``clock_gates: as_enables``, which the synthesis
+  hints ask for (run 27). Sign-off's own comparison of the RTL with the final netlist passed (runs 28, 29), and the
+  own proofs of the final netlist against the placed one (gate copies paired) and in shift passed. CI does not
+  run the placed netlist's proof of release 2.0.
+* Hold buffers rose from 255 to 754, most on macro inputs, because the macro branches were delayed to follow
+  the registers, and on scan inputs inside the gated regions, which spread by 10 to 20 ps more.
+* The SRAM macros' typical-only views make the macro power (63.0 mW), the drop and the paths through them
+  estimates.
+* clk_core's skew with the macro clock pins is 73.7 of 80 ps at SS, because the macros lead on purpose.
+* The transform region and the free clk_core tree got no local gates, and RTL changes that would let more
+  groups be gated are listed in run 26 for a later revision.
+* Shift mode is timed only in sign-off. Mutant 1.1/9 survives, and a sample reset with a mask set has no test.
+* ``make eco-signoff`` (release 1.1) was not run at the final commit, for lack of time beside the release 2.0
+  runs; it last passed at 3119af4 (run 22). Release 1.1 is an ECO on release 1.0's final database, and run 30
+  showed that database and every release 1.0 figure unchanged with release 2.0's shared flow changes.
+* DRC on release 2.0 covered 130 of the 325 windows (the default draw and seeds 1 and 2, 0 judged markers);
+  195 have never been checked.
+
 Release 1.1
 -----------
 

@@ -85,3 +85,15 @@ Standard-cell leakage at SS by the router's report: 0.3212 mW against release 1.
 DRC draws on the release 2.0 layout, ``signoff run ... --only drc --seed N`` on 3 threads beside the other
 runs: seeds 1 and 2 each passed with 0 judged markers (23 and 30 minutes). With the default draw of run 29 they
 cover 130 of the 325 windows, so 195 windows of release 2.0 have never been checked.
+
+Run 31 is the release run, ``signoff run signoff/dedispersion_slice_lowpower.toml --release``, on run 28's
+layout at commit 7bcb3a3, 37 minutes, with CI beside it:
+
+::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dedispersion_slice-lowpower: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report.json has release true and nothing not run. CI (``.ci/run`` on a clean clone with an empty HOME)
+passed at the same commit in 18 minutes.
