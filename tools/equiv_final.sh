@@ -10,9 +10,10 @@ declare -A template=([off]=tools/equiv_job.yaml [func]=tools/equiv_func_job.yaml
     [gates]=tools/equiv_gates_job.yaml)
 
 # A layout that copies its inferred clock gates (EQUIV_GATE_COPIES=1) proves the placed netlist against the RTL,
-# where each gate is still whole, and the final netlist against the placed one with the copies paired to it
+# where each gate is still whole, by the chain of equiv_gated.sh, and the final netlist against the placed one with
+# the copies paired to it
 if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
-    configs="off func shift gates"
+    configs="shift gates"
 fi
 scan_out=scan_out
 
@@ -28,6 +29,12 @@ stages=$(realpath -e "${EQUIV_STAGES:-$build/stages}") || fail "missing ${EQUIV_
 for input in "$final" "$placed" "$stages/hints.lec"; do
     test -s "$input" || fail "missing $input"
 done
+
+if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
+    EQUIV_PLACED_ODB=$placed EQUIV_GATED_FOLDER=${EQUIV_FINAL_FOLDER:-equiv_final}_gated \
+        tools/equiv_gated.sh "$threads" "${wall[off]}" "${wall[func]}"
+    gated_status=$?
+fi
 
 # One job folder a configuration, each with its inputs one folder below, in the real build folder
 work=$build/${EQUIV_FINAL_FOLDER:-equiv_final}
@@ -63,32 +70,25 @@ write_reference() {
         --findings "$1/ref.findings" $RTL_FILES > "$2" 2>&1 && test -s "$1/ref.v" \
         || { tail -n 5 "$2"; fail "no reference in $1"; }
 }
-write_reference "$work/off/in" "$work/ref_off.log" --remove-port "$scan_out"
-write_reference "$work/func/in" "$work/ref_func.log"
-
 # Netlists: the final one without the chain ends for shift off, and both layouts with every scan port
 write_netlist() {
     EQUIV_ODB=$1 EQUIV_NETLIST=$2 EQUIV_SCAN_OUT=$3 \
         $PNR_TOOL -exit -no_init -no_splash -threads "$threads" -log "$4" tools/equiv_netlist.tcl \
         > /dev/null 2>&1 && test -s "$2" || { tail -n 5 "$4"; fail "no netlist $2"; }
 }
-rtl_side=$final
-if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
-    rtl_side=$placed
-fi
-write_netlist "$rtl_side" "$work/off/in/net.v" "$scan_out" "$work/netlist_off.log"
 write_netlist "$final" "$work/shift/in/final.v" "" "$work/netlist_final.log"
 write_netlist "$placed" "$work/shift/in/place.v" "" "$work/netlist_place.log"
 if [ -n "${EQUIV_GATE_COPIES:-}" ]; then
-    cp "$work/shift/in/place.v" "$work/func/in/net.v" || fail "no netlist for func"
     cp "$work/shift/in/place.v" "$work/shift/in/final.v" "$work/gates/in/" || fail "no netlists for gates"
 else
+    write_reference "$work/off/in" "$work/ref_off.log" --remove-port "$scan_out"
+    write_reference "$work/func/in" "$work/ref_func.log"
+    write_netlist "$final" "$work/off/in/net.v" "$scan_out" "$work/netlist_off.log"
     cp "$work/shift/in/final.v" "$work/func/in/net.v" || fail "no netlist for func"
+    for config in off func; do
+        cp -r "$stages" "$work/$config/in/stages" || fail "stages not copied"
+    done
 fi
-
-for config in off func; do
-    cp -r "$stages" "$work/$config/in/stages" || fail "stages not copied"
-done
 
 # Job files
 clocks=$(python3 -c 'import json; print(", ".join("'\''%s'\''" % c["port"] for c in json.load(open("design.json"))["clocks"]))') \
@@ -106,6 +106,10 @@ done
 
 # Only exit 0 with no open point is a proof; the outer limit catches a checker that overruns its own budget
 failed=0
+if [ "${gated_status:-0}" -ne 0 ]; then
+    echo "equiv-final: FAIL: the placed netlist is not proved equal to the RTL" >&2
+    failed=1
+fi
 for config in $configs; do
     (cd "$work/$config" && timeout --kill-after=30 $((${wall[$config]} + 60)) $EQUIV_TOOL --config job.yaml > run.log 2>&1)
     status=$?

@@ -32,6 +32,11 @@ EQUIV_FINAL_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQU
 	tools/equiv_final.sh $(EQUIV_FINAL_THREADS) $(EQUIV_FINAL_WALL_S) $(EQUIV_FUNC_WALL_S) $(EQUIV_SHIFT_WALL_S)
 EQUIV_FINAL_SCAN_NETLIST = $(RESULTS_DIR)/equiv_final/shift/in/final.v
 
+# Placed netlist of a layout with inferred clock gates against the RTL, through the synthesis netlists of the same
+# sources without and with the gates, with the final proof's threads and wall times
+EQUIV_GATED_RUN = SYNTH_TOOL=$(SYNTH_TOOL) PNR_TOOL=$(PNR_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) \
+	tools/equiv_gated.sh $(EQUIV_FINAL_THREADS) $(EQUIV_FINAL_WALL_S) $(EQUIV_FUNC_WALL_S)
+
 # Simulations of the checks in mk/checks.mk: four states, cell delays off, threads pinned
 SIM_THREADS := 4
 SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
