@@ -7,9 +7,10 @@ SIGNOFF_JOBS ?= 8
 .PHONY: ci model-check function-check eco-function-check early-check lowpower-place-check lowpower-early-check
 
 ci: model-check function-check eco-function-check engine-assertions place check shift-hold-proof equiv early-check \
-		lowpower-place-check lowpower-early-check
+		lowpower-place-check lowpower-early-check lowpower-equiv-placed
 	@echo "ci: model, function (releases 1.0 and 1.1, whose sources release 2.0 shares), engine assertion, flow," \
-		"floorplan, shift hold, equivalence and early checks passed; flow, floorplan and early also on release 2.0"
+		"floorplan, shift hold, equivalence and early checks passed; flow, floorplan, early and equivalence also on" \
+		"release 2.0"
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -27,9 +28,8 @@ eco-function-check: eco-source
 early-check: $(BUILD)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
-# Release 2.0 through global placement and the stitch: flow and floorplan checks, then its early check. Its
-# placed netlist's equivalence with the RTL ends inconclusive, because the checker pairs no inferred clock gate
-# with the RTL's enables; make lowpower-equiv keeps that proof, as a listed miss, out of CI.
+# Release 2.0 through global placement and the stitch: flow and floorplan checks, its early check, and its
+# placed netlist's equivalence with the RTL, through the synthesis netlists without and with the inferred gates
 lowpower-place-check: lowpower-place
 	$(LOWPOWER_MAKE) check
 

@@ -1,6 +1,6 @@
 # Placed netlist against the RTL
 
-.PHONY: equiv equiv-final
+.PHONY: equiv equiv-final equiv-gated
 equiv:
 	$(EQUIV_RUN)
 
@@ -10,3 +10,8 @@ EQUIV_FINAL_ODB ?= $(BUILD)/final.odb
 equiv-final:
 	EQUIV_FINAL_ODB=$(EQUIV_FINAL_ODB) $(EQUIV_FINAL_RUN)
 	$(PYTHON) scripts/scan_order.py --netlist $(EQUIV_FINAL_SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt
+
+# Placed netlist of a layout with inferred clock gates against the RTL (EQUIV_UNGATED_DIR: the synthesis of the
+# same sources without them)
+equiv-gated:
+	$(EQUIV_GATED_RUN)

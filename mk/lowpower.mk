@@ -24,8 +24,8 @@ LOWPOWER_MAKE = LOCAL_GATE_MIN_BITS=$(LOCAL_GATE_MIN_BITS) LOCAL_GATE_EXCEPT="$(
 	LAYOUT_SETTINGS=flow/lowpower_settings.tcl LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
 
 .PHONY: lowpower lowpower-place lowpower-cts lowpower-route lowpower-handoff lowpower-abstract lowpower-picture \
-	lowpower-checks lowpower-gated-share-bad lowpower-vt-swap-check lowpower-scan-order lowpower-equiv lowpower-signoff \
-	leakage-report
+	lowpower-checks lowpower-gated-share-bad lowpower-vt-swap-check lowpower-scan-order lowpower-equiv \
+	lowpower-equiv-placed lowpower-signoff leakage-report
 
 lowpower: eco-source
 	$(LOWPOWER_MAKE) flow
@@ -86,8 +86,12 @@ lowpower-checks: lowpower
 	$(MAKE) lowpower-scan-order
 	$(LOWPOWER_MAKE) leakage-report LEAKAGE_MAX_MW=$(RELEASE_1_1_LEAKAGE_MW)
 
-lowpower-equiv: lowpower
+lowpower-equiv: lowpower eco-synth
 	$(LOWPOWER_MAKE) equiv-final
+
+# The placed netlist alone against the RTL, for CI
+lowpower-equiv-placed: lowpower-place eco-synth
+	$(LOWPOWER_MAKE) equiv-gated
 
 # Whole sign-off of release 2.0 from a clean build
 lowpower-signoff:
