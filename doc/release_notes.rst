@@ -50,11 +50,27 @@ Sign-off runs
      - ``signoff run signoff/dedispersion_slice_lowpower.toml --release`` on run 28's layout
      - 7bcb3a3
      - SIGNOFF PASS with 30 checks under the release bars, release true, nothing not run (37 minutes)
+   * - 32
+     - ``make lowpower-signoff`` from a clean build: flow, views, sign-off, own checks, equivalence
+     - b17c37f
+     - SIGNOFF PASS with 30 checks, goals 5/5, rebuilt 7/7, record 18/18, layout equal to run 28's (DEF byte
+       for byte). The own checks passed, and the final netlist is proved equal to the patched RTL (through
+       the synthesis netlists without and with the inferred gates and the placed netlist) and to the placed
+       netlist in shift.
+   * - 33
+     - ``make eco-signoff`` from a clean build (release 1.1)
+     - b17c37f
+     - SIGNOFF PASS with 31 checks, frozen 7/7, goals 5/5, record 17/17, figures and layout those of run 22
+   * - 34
+     - ``make signoff`` from a clean build (release 1.0)
+     - b17c37f
+     - SIGNOFF PASS with 30 checks, rebuilt 7/7, record 17/17, figures those of runs 18, 25 and 30
 
 Results
 ~~~~~~~
 
-Before and after, release 1.1 (runs 22 and 26) against release 2.0 (run 28), sign-off figures unless named:
+Before and after, release 1.1 (runs 22 and 26) against release 2.0 (runs 28 and 32, the same layout), sign-off
+figures unless named:
 
 =========================================  ===============  ===============
 Figure                                     Release 1.1      Release 2.0
@@ -118,15 +134,16 @@ Closed
 * Standard-cell leakage at SS 0.321 mW against 0.687 mW.
 * Every target of the specification holds (the README's table), with the LEF abstract equal to release 1.0's.
 * Review rows D1 to D4 have their fixes and checks (Design review).
+* At the commit of run 32, ``make eco-signoff`` (release 1.1, run 33) and ``make signoff`` (release 1.0, run
+  34) still end in SIGNOFF PASS.
+* The final netlist is proved equal to the patched RTL with shift off and in the functional mode, and to the
+  placed netlist in shift; its chains are traced in table order (run 32). The placed netlist's link to the RTL
+  runs through the synthesis of the same sources without the inferred gates, and CI runs it
+  (``make lowpower-equiv-placed``).
 
 Open
 ~~~~
 
-* The own proof of the netlist against the patched RTL ends inconclusive: the equivalence checker pairs none of
-  the 164 inferred gates with the RTL's enables, and refuses ``clock_gates: as_enables``, which the synthesis
-  hints ask for (run 27). Sign-off's own comparison of the RTL with the final netlist passed (runs 28, 29), and the
-  own proofs of the final netlist against the placed one (gate copies paired) and in shift passed. CI does not
-  run the placed netlist's proof of release 2.0.
 * Hold buffers rose from 255 to 754, most on macro inputs, because the macro branches were delayed to follow
   the registers, and on scan inputs inside the gated regions, which spread by 10 to 20 ps more.
 * The SRAM macros' typical-only views make the macro power (63.0 mW), the drop and the paths through them
@@ -135,11 +152,8 @@ Open
 * The transform region and the free clk_core tree got no local gates, and RTL changes that would let more
   groups be gated are listed in run 26 for a later revision.
 * Shift mode is timed only in sign-off. Mutant 1.1/9 survives, and a sample reset with a mask set has no test.
-* ``make eco-signoff`` (release 1.1) was not run at the final commit, for lack of time beside the release 2.0
-  runs; it last passed at 3119af4 (run 22). Release 1.1 is an ECO on release 1.0's final database, and run 30
-  showed that database and every release 1.0 figure unchanged with release 2.0's shared flow changes.
-* DRC on release 2.0 covered 130 of the 325 windows (the default draw and seeds 1 and 2, 0 judged markers);
-  195 have never been checked.
+* DRC on release 2.0 covered 196 of the 325 windows (the default draw and seeds 1 to 11, 0 judged markers,
+  run 32); 129 have never been checked.
 
 Release 1.1
 -----------

@@ -77,8 +77,9 @@ Equivalence
 -----------
 
 Against the RTL, the final netlist's job ended inconclusive: 364 registers had no partner, the latches of the
-inferred gates and of their copies, which the synthesis stages do not hold. ``clock_gates: as_enables`` and
-``cloned_gates: allow`` are refused in those jobs, because they change nothing there. The placed netlist still
+inferred gates and of their copies, which the synthesis stages do not hold. The checker's keys that read a
+gate as an enable and pair gate copies are refused in those jobs, because they change nothing there (their names
+are in ``tools/README.rst``). The placed netlist still
 has each gate whole, so ``make lowpower-equiv`` proves the placed netlist against the patched RTL (shift off
 and functional mode), the final netlist against the placed one register by register with the copies paired
 to their gate (``scan_en`` at 0, 3 s), and the final against the placed netlist in shift as before.

@@ -69,8 +69,9 @@ Equivalence (``make lowpower-equiv``):
     equiv-final: gates: EQUIVALENT, exit 0, 37717 compare points, 0 open, 3 s
     SCAN ORDER PASS: 8874 flops traced, 0 chains differ from build/lowpower/scan_chains.txt
 
-The placed netlist's proof against the RTL stays open: the checker finds no partner for the 164 inferred
-gates in the RTL's enables and refuses ``clock_gates: as_enables`` (run 27). Sign-off's own comparison of the
+The placed netlist's proof against the RTL stayed open here (run 32 proves it through the synthesis netlists):
+the checker finds no partner for the 164 inferred gates in the RTL's enables and refuses the key that reads
+them as enables (run 27). Sign-off's own comparison of the
 RTL with the final netlist passed (equiv 6 of 6). The first run of the shift job on run 28's build ended
 inconclusive on the 92 copies, so the shift job now pairs copies too (the tools commit after 5906cb0), and the chains are traced by ``make lowpower-scan-order``.
 

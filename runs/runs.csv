@@ -30,3 +30,6 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,signoff run on run 28's build at 5906cb0; SIGNOFF PASS with 30 checks; goals 5/5; logic 14.415 mW; power 77.429 mW; own checks passed; RTL proof of the placed netlist inconclusive
 30_make_signoff,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from a clean build at fc4c240 with release 2.0's shared flow changes; SIGNOFF PASS with 30 checks; rebuilt 7/7 and record 17/17; release 1.0 unchanged
 31_release_2_0,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,signoff --release of the low-power configuration on run 28's layout at 7bcb3a3; SIGNOFF PASS with 30 checks; release true; release 2.0
+32_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,make lowpower-signoff from a clean build at b17c37f; SIGNOFF PASS with 30 checks; goals 5/5; own checks passed; final netlist proved against the patched RTL through the ungated and gated synthesis netlists and the placed netlist; layout equal to run 28's; DRC seeds 1 to 11 cover 196 of 325 windows
+33_eco_signoff,2026-12-25,sign-off,48.7,0.0,9.1,0,0,8038,make eco-signoff from a clean build at b17c37f (release 1.1); SIGNOFF PASS with 31 checks; figures and layout those of run 22
+34_make_signoff,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from a clean build at b17c37f (release 1.0); SIGNOFF PASS with 30 checks; rebuilt 7/7 and record 17/17; figures those of runs 18 25 and 30
