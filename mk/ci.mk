@@ -4,13 +4,16 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci model-check function-check eco-function-check early-check lowpower-place-check lowpower-early-check
+.PHONY: ci model-check function-check eco-function-check early-check lowpower-place-check lowpower-early-check \
+	lowpower-shift-hold-proof
 
-ci: model-check function-check eco-function-check engine-assertions place check shift-hold-proof equiv early-check \
-		lowpower-place-check lowpower-early-check lowpower-equiv-placed
-	@echo "ci: model, function (releases 1.0 and 1.1, whose sources release 2.0 shares), engine assertion, flow," \
-		"floorplan, shift hold, equivalence and early checks passed; flow, floorplan, early and equivalence also on" \
-		"release 2.0"
+# CI places the newest layout, release 2.0, alone: with release 1.0's placement beside it, it took 26 minutes
+# against the aim of 20. make signoff places, proves and signs off release 1.0 (early-check stays for use by hand).
+ci: model-check function-check eco-function-check engine-assertions lowpower-place-check lowpower-shift-hold-proof \
+		lowpower-early-check lowpower-equiv-placed
+	@echo "ci: model, function (releases 1.0 and 1.1, whose sources release 2.0 shares) and engine assertion" \
+		"checks passed, and on release 2.0's placed layout the flow, floorplan, shift hold, early and" \
+		"equivalence checks"
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -32,6 +35,9 @@ early-check: $(BUILD)/2_place.def
 # placed netlist's equivalence with the RTL, through the synthesis netlists without and with the inferred gates
 lowpower-place-check: lowpower-place
 	$(LOWPOWER_MAKE) check
+
+lowpower-shift-hold-proof: lowpower-place
+	$(LOWPOWER_MAKE) shift-hold-proof
 
 lowpower-early-check: lowpower-place
 	$(SIGNOFF) run $(LOWPOWER_SIGNOFF_CONFIG) --early $(LOWPOWER_DIR)/2_place.def -j $(SIGNOFF_JOBS) \
