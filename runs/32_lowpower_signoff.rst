@@ -83,4 +83,8 @@ draw is 65 windows, and they overlap: seeds 8 to 11 added 14), so 129 windows of
 checked. The windows were counted from the draws' window GDS files by their centres on the 25 by 13 grid.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed at b17c37f in 24 minutes, now with release 2.0's
-placed netlist proved against the RTL (``make lowpower-equiv-placed``), run beside this sign-off.
+placed netlist proved against the RTL (``make lowpower-equiv-placed``), run beside this sign-off. At 7f43739,
+alone on the machine, it passed in 26 minutes, of which the two function checks took 13 and the two early
+checks 7. From f8f3c4c, CI places release 2.0 alone, adds its shift hold proof, and leaves release 1.0's
+placement, equivalence and early check to ``make signoff`` (run 34): it passed there in 21 minutes, alone on
+the machine.
