@@ -7,6 +7,10 @@ import pathlib
 import re
 import sys
 
+from check_floorplan import read_def
+from clock_trace import read_masters
+from spare_cells import NONE_LINE, PREFIX, SpareCells
+
 # Messages of the timer and the SDC reader that mean a name or pattern found nothing
 NO_MATCH = re.compile(r"(STA-\d+\].*\b(not found|matches nothing|does nothing|no .* matching)|"
                       r"SDC-002|(pin|port|cell|net|clock|instance|lib cell)s? '[^']*' not found)", re.IGNORECASE)
@@ -20,16 +24,47 @@ def read(path):
     return path.read_text(errors="replace")
 
 
-def check_setup(reports):
+def check_setup(reports, spares=None):
     # Unconstrained endpoints and inputs without delay are judged by path in 2_untimed.rpt
     faults = []
+    sections = []
     for line in read(reports / "2_check_setup.rpt").splitlines():
-        if line.startswith("Warning:") and not re.search(r"unconstrained endpoints|missing set_input_delay", line):
-            faults.append(f"check_setup: {line.strip()}")
+        if line.startswith("Warning:"):
+            sections.append((line.strip(), []))
+        elif line.startswith("  ") and sections:
+            sections[-1][1].append(line.strip())
+
+    # Unused spare flops' clock pins are tied low, so the timer lists them as unclocked
+    def unused_spare(pin):
+        return spares is not None and pin.rsplit("/", 1)[0] in spares.unused
+
+    unclocked = 0
+    for warning, names in sections:
+        if re.search(r"unconstrained endpoints|missing set_input_delay", warning):
+            continue
+        if "unclocked register/latch pins" in warning:
+            others = [name for name in names if not unused_spare(name)]
+            unclocked += len(names) - len(others)
+            if not others and names:
+                continue
+        faults.append(f"check_setup: {warning}")
+
+    untimed = 0
     for line in read(reports / "2_untimed.rpt").splitlines():
-        if not re.fullmatch(r"untimed (endpoint|input) \S+", line):
+        match = re.fullmatch(r"untimed (endpoint|input) (\S+)", line)
+        if not match:
             raise ValueError(f"unparsed line in 2_untimed.rpt: {line}")
+        if match.group(1) == "endpoint" and unused_spare(match.group(2)):
+            untimed += 1
+            continue
         faults.append(line)
+
+    if spares is not None and not spares.kinds:
+        print(NONE_LINE)
+    elif spares is not None:
+        print(f"{PREFIX}*: {unclocked} unclocked clock pins and {untimed} untimed endpoints of unused spare cells left "
+              f"out: their inputs and clock pins are tied, so there is nothing to time")
+        faults += [f"spare cell fault: {fault}" for fault in spares.faults]
     return faults
 
 
@@ -88,16 +123,28 @@ def supplies(reports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--logs", type=pathlib.Path, required=True)
+    parser.add_argument("--logs", type=pathlib.Path)
     parser.add_argument("--reports", type=pathlib.Path, required=True)
+    parser.add_argument("--setup-only", action="store_true",
+                        help="only 2_check_setup.rpt and 2_untimed.rpt, as flow/untimed_report.tcl writes them")
+    parser.add_argument("--def", dest="def_file", help="the layout, to tell unused spare cells apart")
+    parser.add_argument("--lef-dir", help="cell LEF, with --def")
     args = parser.parse_args()
+    if not args.setup_only and args.logs is None:
+        parser.error("--logs is needed unless --setup-only is given")
+    if bool(args.def_file) != bool(args.lef_dir):
+        parser.error("--def and --lef-dir go together")
 
     faults = []
     try:
-        for check in (lambda: check_setup(args.reports), lambda: constraint_matches(args.logs),
-                      lambda: macros(args.reports), lambda: supplies(args.reports)):
+        spares = SpareCells(read_def(args.def_file), read_masters(args.lef_dir)) if args.def_file else None
+        checks = [lambda: check_setup(args.reports, spares)]
+        if not args.setup_only:
+            checks += [lambda: constraint_matches(args.logs), lambda: macros(args.reports),
+                       lambda: supplies(args.reports)]
+        for check in checks:
             faults += check()
-    except (OSError, ValueError, IndexError) as error:
+    except (OSError, ValueError, IndexError, AttributeError) as error:
         print(f"FAIL: {error}")
         return 1
     for fault in faults:

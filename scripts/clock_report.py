@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 from clock_trace import GATE_REGIONS, UNGATED, ClockNetwork
+from spare_cells import PREFIX, SpareCells
 
 CLOCKS = ["clk_core", "clk_smp"]
 REGIONS = {"clk_core": list(GATE_REGIONS.values()) + [UNGATED], "clk_smp": [UNGATED]}
@@ -43,7 +44,7 @@ def run_corner(args, corner, sinks_file, parasitics, propagated):
     return arrivals
 
 
-def run_skew(args, mode, sdc, spef):
+def run_skew(args, mode, sdc, spef, spares):
     """Every clock sink of one mode at the slow corner, early and late with the SDC's derates, and nominal."""
     out_dir = pathlib.Path(args.out_dir)
     table = out_dir / f"skew_{mode}_SS.tsv"
@@ -60,14 +61,22 @@ def run_skew(args, mode, sdc, spef):
     if not lines or lines[0].split("\t") != ["pin", "kind", "edge", "clock", "early", "late", "nominal"]:
         raise RuntimeError(f"{table} has no header")
     sinks = []
+    left_out = 0
     for line in lines[1:]:
         fields = line.split("\t")
+        # The timer lists every register, and an unused spare flop's tied clock pin reaches no clock
+        if fields[0].rsplit("/", 1)[0] in spares.unused:
+            left_out += 1
+            continue
         if len(fields) != 7 or fields[3] == "unreached":
             raise RuntimeError(f"unreached or unparsed sink in {table}: {line}")
         sinks.append({"pin": fields[0], "kind": fields[1], "edge": fields[2], "clock": fields[3],
                       "early": float(fields[4]), "late": float(fields[5]), "nominal": float(fields[6])})
     if not sinks:
         raise RuntimeError(f"{table} lists no sinks")
+    if left_out:
+        print(f"{PREFIX}*: {left_out} clock pins of unused spare flops left out of the {mode} skew readings: tied "
+              f"low, so no clock reaches them")
     return sinks
 
 
@@ -77,12 +86,12 @@ def spread(sinks, key_low, key_high):
     return high[key_high] - low[key_low], low, high
 
 
-def skew_readings(args, spef):
+def skew_readings(args, spef, spares):
     """Skew of each clock as the target reads it (nominal), with the derates, and at the derates' midpoint."""
     readings = []
     lockups = []
     for mode, sdc in (("func", args.sdc), ("scan_shift", args.scan_sdc)):
-        sinks = run_skew(args, mode, sdc, spef)
+        sinks = run_skew(args, mode, sdc, spef, spares)
         for clock in sorted({sink["clock"] for sink in sinks if sink["clock"] != "none"}):
             for kinds in (("register",), ("register", "macro")):
                 chosen = [sink for sink in sinks if sink["clock"] == clock and sink["kind"] in kinds]
@@ -153,9 +162,18 @@ def main():
     try:
         network = ClockNetwork(args.def_file, args.lef_dir)
         traced = {clock: network.trace(clock) for clock in CLOCKS}
+        spares = SpareCells(network.design, network.masters)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1
+
+    # Spare flops with their clock pin tied add no sink to any tree. A spare flop on a clock net is a sink only
+    # once its D is used as well, and then it counts as an ordinary one.
+    print(spares.line({"flop"}, "flops", "clock pin tied low, so they are not sinks of any tree"))
+    if spares.faults:
+        print("\n".join(spares.fail_lines()))
+        return 1
+
     sinks_file = out_dir / "sinks.tsv"
     regions = {}
     with open(sinks_file, "w") as stream:
@@ -233,7 +251,7 @@ def main():
     if args.skew_tcl and routed and tree_built:
         spef = args.spef or str(out_dir / "extracted.spef")
         try:
-            readings, lockups = skew_readings(args, spef)
+            readings, lockups = skew_readings(args, spef, spares)
         except (RuntimeError, OSError, KeyError, IndexError) as error:
             print(f"FAIL: {error}")
             return 1

@@ -6,6 +6,7 @@ import collections
 import sys
 
 from clock_trace import BUFFER_MASTERS, GATE_MASTERS, REGIONAL_GATES, UNGATED, ClockNetwork, plain_name
+from spare_cells import SpareCells
 
 LIMIT_PCT = 90.0
 
@@ -51,8 +52,17 @@ def main():
             print(f"FAIL: {problem}")
             return 1
         sinks, others = network.trace("clk_core", regional)
+        spares = SpareCells(network.design, network.masters)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
+        return 1
+
+    # A spare flop's clock pin is tied, so the trace never reaches it. One whose clock pin was put on a clock net
+    # with its D still tied would be counted as a clk_core flop, and fails as a faulty spare.
+    print(spares.line({"flop"}, "flops", "clock pin tied low, so they are not clk_core flops and are in neither "
+                      "count"))
+    if spares.faults:
+        print("\n".join(spares.fail_lines()))
         return 1
 
     # A clock that reaches logic other than buffers, gates and clock pins would leave flops uncounted

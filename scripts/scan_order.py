@@ -6,7 +6,10 @@ import pathlib
 import re
 import sys
 
+from check_floorplan import read_def
+from clock_trace import read_masters
 from scan_chains import read_chains
+from spare_cells import SpareCells, is_spare
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\[\d+(?::\d+)?\])|(\d+)|([().,;{}:\[\]])|(\S)")
 LISTING = re.compile(r"(\d+) (\d+) (flop|lockup) (\S+) (\S+)")
@@ -227,15 +230,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="flat netlist with the scan ports")
     parser.add_argument("--chains", required=True, help="table of the chains written by the stitching step")
+    parser.add_argument("--def", dest="def_file", help="layout of the netlist, to tell its spare cells apart")
+    parser.add_argument("--lef-dir", help="cell LEF, with --def")
     args = parser.parse_args()
 
     try:
         summary = read_chains(args.chains)
         listing = listed_order(args.chains)
         cells, sinks = read_netlist(args.netlist)
+        spares = None
+        spare_count = sum(is_spare(instance) for instance in cells)
+        if args.def_file and args.lef_dir:
+            spares = SpareCells(read_def(args.def_file), read_masters(args.lef_dir))
+        elif spare_count or args.def_file:
+            raise ValueError(f"the netlist holds {spare_count} spare cells; --def and --lef-dir tell them apart")
     except (OSError, ValueError) as error:
         print(f"SCAN ORDER FAIL: {error}")
         return 1
+
+    # Spare flops join no chain and the table lists none, until a change uses one and stitches it in
+    spare_faults = 0
+    if spares is not None:
+        print(spares.line({"flop"}, "flops", "clock pin tied low, not on a chain and not in the table"))
+        for line in spares.fail_lines():
+            print(line)
+        spare_faults = len(spares.faults)
 
     faults = 0
     total = 0
@@ -247,6 +266,11 @@ def main():
             faults += 1
             continue
         expected = listing.get(chain, [])
+        for instance in sorted({instance for _, instance in elements + expected if is_spare(instance)}):
+            if spares is None or instance not in spares.used:
+                print(f"chain {chain}: the spare flop {instance}, which is not in use, is on the chain or in the "
+                      f"table")
+                spare_faults += 1
         order = "in the listed order"
         if elements != expected:
             first = next((index for index, pair in enumerate(zip(elements, expected)) if pair[0] != pair[1]),
@@ -264,8 +288,10 @@ def main():
         total += flop_count
         print(f"chain {chain}: {flop_count} flops and {lockup_count} lockups from scan_in to scan_out, {order}")
 
-    print(f"SCAN ORDER {'FAIL' if faults else 'PASS'}: {total} flops traced, {faults} chains differ from {args.chains}")
-    return 1 if faults else 0
+    spare_text = f", {spare_faults} spare cell faults" if spare_faults else ""
+    print(f"SCAN ORDER {'FAIL' if faults or spare_faults else 'PASS'}: {total} flops traced, {faults} chains differ "
+          f"from {args.chains}{spare_text}")
+    return 1 if faults or spare_faults else 0
 
 
 if __name__ == "__main__":

@@ -8,6 +8,7 @@ import sys
 
 from check_floorplan import read_def
 from clock_trace import read_masters
+from spare_cells import SpareCells
 
 LIMIT_PCT = 25.0
 
@@ -26,17 +27,28 @@ def main():
     try:
         design = read_def(args.def_file)
         masters = read_masters(args.lef_dir)
+        spares = SpareCells(design, masters)
     except (OSError, ValueError, AttributeError) as error:
         print(f"FAIL: {error}")
         return 1
 
+    # Unused spares are RVT cells that take no part in the function until a change uses them, so they would
+    # only dilute the share. A used spare is ordinary logic and counts.
+    print(spares.line({"flop", "logic", "tie"}, "cells", "RVT cells outside the function until a change uses "
+                      "them, so not in the cell total"))
+    if spares.faults:
+        print("\n".join(spares.fail_lines()))
+        return 1
+
     counts = collections.Counter()
     left_out = collections.Counter()
-    for component in design["components"].values():
+    for instance, component in design["components"].items():
         name = component["master"]
         if name not in masters:
             print(f"FAIL: no LEF for {name}")
             return 1
+        if instance in spares.unused:
+            continue
         if masters[name]["block"]:
             left_out["macro"] += 1
             continue
