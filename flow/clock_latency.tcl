@@ -29,6 +29,11 @@ proc clock_region_pins {} {
     set regions {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        # An unused spare flop (spare_*) has its clock pin on its group's tie net, so it belongs to no region
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {[string match spare_* [$inst getName]] && $clock_net ne "NULL" && [string match spare_* [$clock_net getName]]} {
+            continue
+        }
         set region [clock_region_of $inst]
         if {$region eq ""} { error "clock of [$inst getName] comes from no known root" }
         if {[regexp {^u_gate_\w+/enable_q} [string map {\\ {}} [$inst getName]]]} { set region enable }
