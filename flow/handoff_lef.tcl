@@ -74,6 +74,17 @@ file delete $abstract.new
 set text [regsub {^#[^\n]*\n} $text "# Written by make handoff: abstract of $design_top from the final layout\n"]
 set text [regsub {(\n  SIZE [^\n]*\n)} $text "\\1  SITE $site_name ;\n"]
 set text [regsub -all {\n    LAYER M[89] ;(\n     RECT [^\n]*)+} $text ""]
+
+# Supply pins after the signal pins, whatever order the database holds its ports in, so that a layout read back
+# from DEF writes the same abstract
+foreach supply {VDD VSS} {
+    if {[regexp "\n  PIN $supply\n.*?\n  END $supply\n" $text block]} {
+        set text [string map [list $block "\n"] $text]
+        set last [string last "\n  END " $text]
+        set after [expr {[string first "\n" $text [expr {$last + 1}]] + 1}]
+        set text [string range $text 0 [expr {$after - 1}]][string range $block 1 end][string range $text $after end]
+    }
+}
 set stream [open $abstract w]
 puts -nonewline $stream $text
 close $stream
