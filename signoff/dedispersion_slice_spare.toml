@@ -108,6 +108,10 @@ built = "build/spare/handoff/dedispersion_slice.lef"
 committed = "abstract/release_2.1/*.lib"
 built = "build/spare/handoff/*.lib"
 
+[[rebuilt]]
+committed = "abstract/release_2.1/dedispersion_slice_spare_map.csv"
+built = "build/spare/handoff/dedispersion_slice_spare_map.csv"
+
 # Power from the sustained workload, not the mask run that also carries the word
 [power]
 workload = "test=workload"
