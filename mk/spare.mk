@@ -141,6 +141,6 @@ spare-signoff:
 	rm -rf $(LOWPOWER_DIR) $(SPARE_DIR)
 	$(MAKE) spare
 	$(MAKE) spare-handoff
-	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 	$(MAKE) spare-checks
 	$(MAKE) spare-equiv
