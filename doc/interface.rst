@@ -7,7 +7,8 @@ edge, four per core cycle. A byte-wide register ring on the north edge programs 
 seen at the ports and in the register map, and it is the base for the testbench.
 
 This is release 1.1, which adds a per-subband output mask in CONTROL. Release 1.0 has no mask: its CONTROL bits
-15:8 read 0, and every burst leaves.
+15:8 read 0, and every burst leaves. Release 2.0 has the function of release 1.1. Release 2.2 also clears
+STATUS.sync_error where the stream starts (Clearing STATUS.sync_error), and everything else is as in release 1.1.
 
 Ports
 -----
@@ -349,8 +350,9 @@ Register map
      - STATUS
      - r
      - 0
-     - bit 0 overflow (cleared only by ``rst_smp_n``), bit 1 sync_error (cleared only by ``rst_core_n``),
-       bit 2 locked, bit 3 map_valid (the core copies have been loaded since the last core reset)
+     - bit 0 overflow (cleared only by ``rst_smp_n``), bit 1 sync_error (cleared by ``rst_core_n``, and from
+       release 2.2 also where the stream starts), bit 2 locked, bit 3 map_valid (the core copies have been
+       loaded since the last core reset)
    * - 0x0008 + s
      - DELAY[s]
      - rw
@@ -419,6 +421,36 @@ Requests that meet
    * - CONTROL write while map_valid is 0 (during the resend after a reset)
      - The write is accepted, since ring requests go ahead of the resend, and its value is in the core copy
        before map_valid is set.
+   * - A start of the stream and a sync error (release 2.2)
+     - They never meet. The start clears STATUS.sync_error, and a sync error can't be detected in the core cycle
+       of a start (Clearing STATUS.sync_error).
+
+Clearing STATUS.sync_error
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before release 2.2, only the core reset clears STATUS.sync_error. The core reset also clears the chirp
+table, which then has to be written again over the ring, so from release 2.2 the bit is also cleared where the
+stream starts. That is the core cycle in which the core copies of CONTROL.enable and map_valid are both 1 for the
+first time after either was 0. It happens in two ways:
+
+* CONTROL.enable is written from 0 to 1 while map_valid is set. Firmware clears the bit by writing enable 0
+  and then 1, and the stream is searched for again as after any restart, with the map and the chirp table kept.
+* map_valid is set by the resend after a core reset while CONTROL.enable is 1. The resend writes CONTROL ahead of
+  map_valid, so the stream starts with map_valid. The core reset has already cleared the bit, so this start is
+  seen at the ports only as the stream being searched for again.
+
+Nothing else clears the bit. A CONTROL write that keeps enable at 1 (a new mask, for example), enable written 0,
+a sample reset, a restart at a misaligned sync or a gap mark and a ring reset all leave it set. After a ring
+reset the resend writes enable 0, and the bit is cleared when CONTROL.enable is written 1 again. STATUS is read
+through a synchronizer on ``clk_ring``, and the core copy of CONTROL lags the write's reply by the crossing, so a
+read just after the reply may still show the old value.
+
+A sync error can't be detected in the cycle of a start, so the clear never meets a set. A sync error is
+detected only on a stream that ran in the cycle before, with the data path out of reset, and that needs the
+copies of enable and map_valid both set two cycles earlier. A start needs one of them at 0 in the cycle before.
+map_valid falls only with the core reset, and the crossing delivers a copy word at most every other core cycle,
+so the copy of enable can't fall and rise again in two successive cycles. The RTL asserts this in every
+simulation.
 
 Resets
 ------
@@ -445,7 +477,11 @@ running. Each takes effect alone as follows.
    * - ``rst_smp_n``
      - Clears the sample side and STATUS.overflow, empties the sample FIFO and restarts the stream, which sets
        the east outputs to 0. The register copies, the chirp table and the register map keep their state, so
-       the mask is kept on both sides.
+       the mask is kept on both sides, and STATUS.sync_error is kept too. Between bursts, more than 100 core
+       cycles away from any beat that leaves or is due, the east outputs are 0 after the fifth rising edge of
+       ``clk_core`` that follows the ``clk_smp`` edge that puts the sample side into reset (the second edge
+       after the pin falls), or after the sixth where the crossing into ``clk_core`` takes one more cycle. Near
+       a burst the clock of the output registers is already running, and they go to 0 one edge sooner.
    * - ``rst_ring_n``
      - Clears the ring node and returns CONTROL (enable and mask), DELAY and STEP to 0. Bytes that enter during
        the reset are lost, and ``ring_out_valid`` is low until bytes that entered after it reach the output.

@@ -32,7 +32,11 @@ CHIRP_BASE = 0x0800
 
 # CONTROL bit 0 is enable and bits 15:8 the output mask, bit s for subband s
 CONTROL_BITS = 0xFF01
+ENABLE = 0x1
 MASK_SHIFT = 8
+
+# STATUS bit 1
+SYNC_ERROR = 0x2
 
 KIND_WRITE = 0
 KIND_READ = 1
@@ -401,15 +405,20 @@ def beat_samples(beat):
 # Register map and ring messages
 
 class Registers:
-    """Ring-side register map with the chirp table."""
+    """Ring-side register map with the chirp table.
 
-    def __init__(self):
+    STATUS.sync_error is cleared by the core reset. From release 2.2 (clear_on_start) it is also cleared where
+    the stream starts, that is where enable and map_valid become both set.
+    """
+
+    def __init__(self, clear_on_start=False):
         self.control = 0
         self.delay = [0] * SUBBANDS
         self.step = [0] * SUBBANDS
         self.chirp = np.zeros((SUBBANDS, POINTS), dtype=np.int64)
         self.status = 0
         self.map_valid = True
+        self.clear_on_start = clear_on_start
 
     def masked(self, subband):
         return bool((self.control >> (MASK_SHIFT + subband)) & 1)
@@ -422,12 +431,40 @@ class Registers:
         other.chirp = self.chirp.copy()
         other.status = self.status
         other.map_valid = self.map_valid
+        other.clear_on_start = self.clear_on_start
         return other
+
+    def enabled(self):
+        return bool(self.control & ENABLE)
+
+    def stream_started(self):
+        if self.clear_on_start:
+            self.status &= ~SYNC_ERROR
+
+    def sync_error(self):
+        """A misaligned sync sample on a locked stream."""
+        self.status |= SYNC_ERROR
+
+    def core_reset(self):
+        """sync_error and the chirp table are cleared, and map_valid waits for the resend."""
+        self.status &= ~SYNC_ERROR
+        self.chirp[:] = 0
+        self.map_valid = False
+
+    def map_loaded(self):
+        """The resend after a core reset has reached the core copies."""
+        starts = not self.map_valid and self.enabled()
+        self.map_valid = True
+        if starts:
+            self.stream_started()
 
     def write(self, address, data):
         """Carry out a write. Returns False where the reply has the error bit."""
         if address == CONTROL:
+            starts = self.map_valid and not self.enabled() and data & ENABLE
             self.control = data & CONTROL_BITS
+            if starts:
+                self.stream_started()
         elif DELAY_BASE <= address < DELAY_BASE + SUBBANDS:
             self.delay[address - DELAY_BASE] = data & 0x3F
         elif STEP_BASE <= address < STEP_BASE + SUBBANDS:

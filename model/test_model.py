@@ -272,6 +272,36 @@ def test_mask_change_applies_from_its_burst():
     assert bursts_of(result["beats"]) == [key for key in FRAMES if key not in ((1, 6), (2, 3))]
 
 
+# STATUS.sync_error
+
+def sync_error_set(registers):
+    return bool(registers.read(model.STATUS)[1] & model.SYNC_ERROR)
+
+
+@pytest.mark.parametrize("release_2_2", [False, True])
+def test_sync_error_cleared_where_the_stream_starts(release_2_2):
+    registers = model.Registers(clear_on_start=release_2_2)
+    registers.write(model.CONTROL, 0x0001)
+    registers.sync_error()
+    registers.write(model.CONTROL, 0x2001)
+    assert sync_error_set(registers)
+    registers.write(model.CONTROL, 0x0000)
+    assert sync_error_set(registers)
+    registers.write(model.CONTROL, 0x0001)
+    assert sync_error_set(registers) != release_2_2
+
+    # The resend after a core reset writes enable ahead of map_valid, so the stream starts with map_valid. No sync
+    # error can come while map_valid is 0, so the bit is set by hand to show the rule.
+    registers.core_reset()
+    registers.status |= model.SYNC_ERROR
+    registers.write(model.CONTROL, 0x0001)
+    assert sync_error_set(registers)
+    registers.map_loaded()
+    assert sync_error_set(registers) != release_2_2
+    registers.core_reset()
+    assert not sync_error_set(registers)
+
+
 # Schedule and cases
 
 def test_schedule_proof(capsys):
