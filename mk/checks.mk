@@ -14,7 +14,7 @@ CLOCK_SPEF ?=
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SCAN_NETLIST ?= $(CHECKS_DIR)/layout.v
 
-.PHONY: checks clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x \
+.PHONY: checks regional-gates clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x \
 	reset-x-netlist scan-sim engine-assertions shift-hold-proof reset-release
 checks: clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist scan-sim \
 	engine-assertions shift-hold-proof reset-release
@@ -42,6 +42,19 @@ clock-report: $(CHECKED_DEF) $(SCAN_CHAINS) flow/clock_skew.tcl
 reset-release: $(CHECKED_DEF)
 	$(PYTHON) scripts/reset_release.py --def $(CHECKED_DEF) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
 		--tcl scripts/reset_release.tcl --timer "$(PNR_RUN)" --out-dir $(CHECKS_DIR)/release
+
+# One regional gate per region, on the trunk; a copy with the output gate clocked from the transform gate's
+# output must fail
+regional-gates: $(CHECKED_DEF)
+	$(PYTHON) scripts/regional_gates.py --def $(CHECKED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@sed 's/ ( u_gate_output\\\/u_icg CLK )//; s/( u_gate_transform\\\/u_icg GCLK )/& ( u_gate_output\\\/u_icg CLK )/' \
+		$(CHECKED_DEF) > $(CHECKS_DIR)/regional_gates_bad.def
+	@if $(PYTHON) scripts/regional_gates.py --def $(CHECKS_DIR)/regional_gates_bad.def \
+			> $(CHECKS_DIR)/regional_gates_bad.log; then \
+		echo "regional-gates: FAIL: the output gate clocked off the trunk passed"; exit 1; \
+	else grep FAIL $(CHECKS_DIR)/regional_gates_bad.log; fi
+	@rm -f $(CHECKS_DIR)/regional_gates_bad.def
 
 # Flops behind the regional gates, and SLVT cells
 gated-share: $(CHECKED_DEF)

@@ -40,7 +40,7 @@ lowpower-route: eco-source
 	$(LOWPOWER_MAKE) route
 
 # Hand-off views, pictures, own checks and equivalence by release 1.0's rules on this build
-LOWPOWER_CHECKS := clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist \
+LOWPOWER_CHECKS := regional-gates clock-report gated-share slvt-share utilization clock-off clock-off-netlist reset-x reset-x-netlist \
 	scan-sim shift-hold-proof reset-release
 
 # Pins and outline are release 1.0's, so the LEF must equal the committed one

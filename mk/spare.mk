@@ -107,7 +107,7 @@ $(SPARE_DIR)/scan_chains.txt: $(LOWPOWER_DIR)/scan_chains.txt
 # Hand-off views, own checks and equivalence by release 1.0's rules on this build
 SPARE_AS_BUILD = BUILD=$(SPARE_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) LAYOUT_SETTINGS=$(SPARE_SETTINGS) \
 	-o $(SPARE_DIR)/final.odb -o $(SPARE_DIR)/final.def -o $(SPARE_DIR)/final.gds -o $(SPARE_DIR)/synth.v
-SPARE_CHECKS := clock-off-netlist reset-x-netlist scan-sim shift-hold-proof reset-release
+SPARE_CHECKS := regional-gates clock-off-netlist reset-x-netlist scan-sim shift-hold-proof reset-release
 
 # Pins and outline are release 1.0's, so the LEF must equal the committed one
 spare-handoff: spare
