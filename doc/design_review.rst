@@ -370,6 +370,56 @@ The same reading found these sound: the local gates' enables include the synchro
 opens every local gate in shift, Vt swaps on data cells only help hold at FF, and the transform clock-off share
 follows the unchanged regional enable.
 
+Releases 2.1 and 2.2
+--------------------
+
+Release 2.1 adds spare cells to release 2.0's routed layout, and release 2.2 clears STATUS.sync_error when the
+stream restarts, made in metal only with those spares. Rows E1 to E4 come from a reading of that plan with the
+released layout's figures, nothing run. The runs marked PENDING have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Clearing the bit on the rising edge of ``enable_copy`` needs last cycle's value, a new register that a
+       metal-only change can take only from a spare flop with a tied clock and no scan.
+     - high
+     - The bit clears where ``enable_copy && map_valid && !stream_enable``, the cycle in which the stream
+       restarts, so no register is added. A later change that does use a spare flop connects its clock to the
+       nearest leaf, leaves clock_tree out of its frozen keep with the reason and stitches the flop into its
+       chain.
+     - release 2.2's bench (``eco/sync_clear/tb.patch``): a CONTROL.enable write from 0 to 1 after a sync
+       error, and map_valid rising with enable already set (run PENDING). The metal change's frozen check keeps
+       clock_tree (``signoff/dedispersion_slice_metal.toml``, run PENDING).
+   * - E2
+     - A spare on a free site shorts the routed M1 or M2 wire above it, and rerouting neighbours can move a
+       clock wire by more than the skew room.
+     - medium
+     - Spare sites are chosen by a query where the cell's M1, V1 and M2 shapes clear every existing shape. The
+       tie nets of release 2.1 and the changed nets of release 2.2 are routed with every other net held.
+     - the ``nets_rerouted`` goals of the spare and metal configurations, DRC and LVS in those sign-offs, and
+       the per-region clock report after each stage (runs PENDING)
+   * - E3
+     - The spare mix had a 2:1 mux, which ASAP7 lacks, and no NAND3, AOI21 or OAI21 for the changed cones.
+     - medium
+     - The mux is dropped and NAND3, AOI21 and OAI21 are added. A changed cone is mapped again by synthesis
+       restricted to the spare kinds before the spares are assigned.
+     - ``make spare-cones``, the table of release 1.1's cones mapped to the spare kinds, and ``make
+       metal-edits``, the mapping of release 2.2's cone (runs PENDING)
+   * - E4
+     - No run lands a sync error in the clear cycle, so a mutant that swaps set and clear survives.
+     - low
+     - The interface states whether a sync error can be detected in the clear cycle. If it can, set wins and
+       a bench run lands one there. If it cannot, the bench asserts that it never happens.
+     - the clear-cycle run or assertion in release 2.2's bench, and sign-off's mutants check on release 2.2's
+       design (``make metal-function-check``, run PENDING)
+
 Surviving mutants
 -----------------
 

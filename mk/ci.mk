@@ -4,16 +4,18 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
+# metal-function-check is declared with its rule in mk/metal_source.mk and left off this list, because make takes
+# a phony target that has no rule as done.
 .PHONY: ci model-check function-check eco-function-check early-check lowpower-place-check lowpower-early-check \
 	lowpower-shift-hold-proof
 
-# CI places the newest layout, release 2.0, alone: with release 1.0's placement beside it, it took 26 minutes
-# against the aim of 20. make signoff places, proves and signs off release 1.0 (early-check stays for use by hand).
-ci: model-check function-check eco-function-check engine-assertions lowpower-place-check lowpower-shift-hold-proof \
-		lowpower-early-check lowpower-equiv-placed
-	@echo "ci: model, function (releases 1.0 and 1.1, whose sources release 2.0 shares) and engine assertion" \
-		"checks passed, and on release 2.0's placed layout the flow, floorplan, shift hold, early and" \
-		"equivalence checks"
+# CI checks the function of releases 1.0 and 2.2 and places release 2.0 alone, to stay near its 20-minute aim.
+# make eco-signoff runs release 1.1's function checks, and make signoff places, proves and early-checks release
+# 1.0. eco-function-check and early-check stay for use by hand.
+ci: model-check function-check metal-function-check engine-assertions lowpower-place-check \
+		lowpower-shift-hold-proof lowpower-early-check lowpower-equiv-placed
+	@echo "ci: model, function (releases 1.0 and 2.2) and engine assertion checks passed, and on release 2.0's" \
+		"placed layout the flow, floorplan, shift hold, early and equivalence checks"
 
 model-check:
 	$(PYTHON) -m pytest -q model
@@ -23,7 +25,7 @@ model-check:
 function-check:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
-# The same on release 1.1's patched RTL and bench
+# The same on release 1.1's patched RTL and bench, by hand; make eco-signoff runs these checks in its sign-off
 eco-function-check: eco-source
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci-eco-function
