@@ -10,17 +10,21 @@ set block [ord::get_db_block]
 set routed_nets [dict create]
 set stream [open $::env(HELD_ROUTE_NETS)]
 while {[gets $stream line] >= 0} {
-    if {![string match "#*" $line] && [llength $line]} { dict set routed_nets [lindex $line 0] 1 }
+    if {![string match "#*" $line] && [llength $line]} { dict set routed_nets [lindex $line 0] [lindex $line 1] }
 }
 close $stream
 
+# A listed net that only gained pins may keep its old wire, for the router to extend to them
+set keep_wires [expr {[info exists ::env(HELD_ROUTE_KEEP_WIRES)] && $::env(HELD_ROUTE_KEEP_WIRES)}]
 set held 0
 set shapes 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {[dict exists $routed_nets [$net getName]]} {
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$wire ne "NULL" && !($keep_wires && [dict get $routed_nets [$net getName]] eq "extended")} {
+            odb::dbWire_destroy $wire
+        }
         continue
     }
     if {$wire ne "NULL"} {
