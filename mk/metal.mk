@@ -96,9 +96,15 @@ $(METAL_DIR)/change.txt: $(METAL_DIR)/final.odb scripts/metal_change.py
 $(METAL_DIR)/scan_chains.txt: $(SPARE_DIR)/scan_chains.txt
 	cp $< $@
 
-# The gated synthesis netlist of release 2.2: release 2.0's, with the change's cells as the edit list gives them
-$(METAL_DIR)/synth.v: $(METAL_DIR)/edits.txt $(LOWPOWER_DIR)/synth.v scripts/spare_edits.py
-	$(PYTHON) scripts/spare_edits.py apply --edits $(METAL_DIR)/edits.txt --netlist $(LOWPOWER_DIR)/synth.v --out $@
+# The gated synthesis netlist of release 2.2: release 2.0's, with the change's cells as the edit list gives them.
+# A changed register takes the name that release 2.2's own synthesis gives it (status_sync_error lost its enable),
+# so that the proofs that pair registers by name find it.
+$(METAL_DIR)/synth.v: $(METAL_DIR)/edits.txt $(LOWPOWER_DIR)/synth.v scripts/spare_edits.py scripts/register_names.py
+	$(PYTHON) scripts/spare_edits.py apply --edits $(METAL_DIR)/edits.txt --netlist $(LOWPOWER_DIR)/synth.v \
+		--out $@.edited
+	$(PYTHON) scripts/register_names.py --netlist $@.edited --names-from $(SPARE_MAP_METAL_DIR)/full/synth.v \
+		--registers $(METAL_CHANGED_REGISTERS) --out $@
+	@rm -f $@.edited
 
 # The reference for the proofs: release 2.0's placed netlist with the change's cells added, as release 1.1's ECO
 # adds cells, so that the final netlist is compared with a placed netlist of release 2.2
