@@ -110,6 +110,10 @@ built = "build/metal/handoff/*.lib"
 committed = "abstract/release_2.2/dedispersion_slice_spare_map.csv"
 built = "build/metal/handoff/dedispersion_slice_spare_map.csv"
 
+[[rebuilt]]
+committed = "abstract/release_2.2/dedispersion_slice_metal_change.txt"
+built = "build/metal/handoff/dedispersion_slice_metal_change.txt"
+
 # Power from the sustained workload, not the mask run that also carries the word
 [power]
 workload = "test=workload"
