@@ -53,7 +53,8 @@ regional-gates: $(CHECKED_DEF)
 	@if $(PYTHON) scripts/regional_gates.py --def $(CHECKS_DIR)/regional_gates_bad.def \
 			> $(CHECKS_DIR)/regional_gates_bad.log; then \
 		echo "regional-gates: FAIL: the output gate clocked off the trunk passed"; exit 1; \
-	else grep FAIL $(CHECKS_DIR)/regional_gates_bad.log; fi
+	else echo "regional-gates: a copy with the output gate clocked off the trunk failed, as it must:" \
+		"$$(grep -m1 FAIL $(CHECKS_DIR)/regional_gates_bad.log)"; fi
 	@rm -f $(CHECKS_DIR)/regional_gates_bad.def
 
 # Flops behind the regional gates, and SLVT cells
