@@ -45,3 +45,33 @@ dedispersion_slice-mask,setup_slack_ns,0.048747
 dedispersion_slice-mask,synth_cells,48055
 dedispersion_slice-mask,timed_endpoints,38550
 dedispersion_slice-mask,wire_length_um,332883
+dedispersion_slice-metal,bench_frame_cycles,640
+dedispersion_slice-metal,bench_latency_cycles,7879
+dedispersion_slice-metal,cell_area_um2,7866.16
+dedispersion_slice-metal,core_area_um2,30051.7
+dedispersion_slice-metal,die_area_um2,31659
+dedispersion_slice-metal,excepted_endpoints,258
+dedispersion_slice-metal,exceptions,29
+dedispersion_slice-metal,hold_slack_ns,0.008839
+dedispersion_slice-metal,max_delays_ns,14.8828
+dedispersion_slice-metal,period_ns,0.976562
+dedispersion_slice-metal,power_mw,77.4299
+dedispersion_slice-metal,setup_slack_ns,0.047023
+dedispersion_slice-metal,synth_cells,46066
+dedispersion_slice-metal,timed_endpoints,39058
+dedispersion_slice-metal,wire_length_um,312527
+dedispersion_slice-spare,bench_frame_cycles,640
+dedispersion_slice-spare,bench_latency_cycles,7879
+dedispersion_slice-spare,cell_area_um2,7866.16
+dedispersion_slice-spare,core_area_um2,30051.7
+dedispersion_slice-spare,die_area_um2,31659
+dedispersion_slice-spare,excepted_endpoints,258
+dedispersion_slice-spare,exceptions,29
+dedispersion_slice-spare,hold_slack_ns,0.008776
+dedispersion_slice-spare,max_delays_ns,14.8828
+dedispersion_slice-spare,period_ns,0.976562
+dedispersion_slice-spare,power_mw,77.4296
+dedispersion_slice-spare,setup_slack_ns,0.047023
+dedispersion_slice-spare,synth_cells,46060
+dedispersion_slice-spare,timed_endpoints,39058
+dedispersion_slice-spare,wire_length_um,312210
