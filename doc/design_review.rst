@@ -362,8 +362,9 @@ Rows M1 to M9 come from working the release 1.1 mask through the interface and t
 tests share one bench run of the patched bench (``+test=mask_control,mask_workload,mask_burst,mask_all,mask_reset``),
 because the bench may have twelve runs, and ``sync`` and ``early`` share another. All twelve runs passed on the
 patched RTL in the ECO configuration's bench check (``signoff run signoff/dedispersion_slice_mask.toml --only
-design,bench``), with coverage at 976 of 976 lines and 386 of 386 branches. Not tested: a sample reset with a
-mask set, and the mask copy landing in the exact cycle of a first beat (row M2), which the ring can't aim at.
+design,bench``), with coverage at 976 of 976 lines and 386 of 386 branches. Release 1.1's bench does not test
+a sample reset with a mask set, which release 2.2's bench adds (``mask_sample_reset``), nor the mask copy
+landing in the exact cycle of a first beat (row M2), which the ring can't aim at.
 
 Rows D1 to D4 come from a reading of the release 2.0 plan with the released layout's clock report, nothing run.
 The same reading found these sound: the local gates' enables include the synchronous reset, SE on ``scan_en``
@@ -375,7 +376,7 @@ Releases 2.1 and 2.2
 
 Release 2.1 adds spare cells to release 2.0's routed layout, and release 2.2 clears STATUS.sync_error when the
 stream restarts, made in metal only with those spares. Rows E1 to E4 come from a reading of that plan with the
-released layout's figures, nothing run. The runs marked PENDING have not been made yet.
+released layout's figures, nothing run.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +396,9 @@ released layout's figures, nothing run. The runs marked PENDING have not been ma
        nearest leaf, leaves clock_tree out of its frozen keep with the reason and stitches the flop into its
        chain.
      - release 2.2's bench (``eco/sync_clear/tb.patch``): a CONTROL.enable write from 0 to 1 after a sync
-       error, and map_valid rising with enable already set (run PENDING). The metal change's frozen check keeps
-       clock_tree (``signoff/dedispersion_slice_metal.toml``, run PENDING).
+       error (``sync_clear_enable``), and map_valid rising with enable already set after a core reset
+       (``sync_clear_core``), run in sign-off's bench (run 38). The metal change's frozen check keeps
+       clock_tree (``signoff/dedispersion_slice_metal.toml``, runs 37 and 38).
    * - E2
      - A spare on a free site shorts the routed M1 or M2 wire above it, and rerouting neighbours can move a
        clock wire by more than the skew room.
@@ -404,21 +406,23 @@ released layout's figures, nothing run. The runs marked PENDING have not been ma
      - Spare sites are chosen by a query where the cell's M1, V1 and M2 shapes clear every existing shape. The
        tie nets of release 2.1 and the changed nets of release 2.2 are routed with every other net held.
      - the ``nets_rerouted`` goals of the spare and metal configurations, DRC and LVS in those sign-offs, and
-       the per-region clock report after each stage (runs PENDING)
+       the per-region clock report after each stage (runs 36, 37 and 38)
    * - E3
      - The spare mix had a 2:1 mux, which ASAP7 lacks, and no NAND3, AOI21 or OAI21 for the changed cones.
      - medium
      - The mux is dropped and NAND3, AOI21 and OAI21 are added. A changed cone is mapped again by synthesis
        restricted to the spare kinds before the spares are assigned.
      - ``make spare-cones``, the table of release 1.1's cones mapped to the spare kinds, and ``make
-       metal-edits``, the mapping of release 2.2's cone (runs PENDING)
+       metal-edits``, the mapping of release 2.2's cone (runs 35 and 37)
    * - E4
      - No run lands a sync error in the clear cycle, so a mutant that swaps set and clear survives.
      - low
      - The interface states whether a sync error can be detected in the clear cycle. If it can, set wins and
        a bench run lands one there. If it cannot, the bench asserts that it never happens.
      - the clear-cycle run or assertion in release 2.2's bench, and sign-off's mutants check on release 2.2's
-       design (``make metal-function-check``, run PENDING)
+       design (``make metal-function-check``, and run 38). The assertion sits beside the RTL change, since
+       sign-off's design check does not let the bench reach inside the design, and ``sync_clear_cycle`` aims
+       sync marks at restarts.
 
 Surviving mutants
 -----------------
@@ -564,8 +568,12 @@ unchanged netlist passes.
    * - 1.1/9
      - release 1.1, output gate: the output window term of the enable stuck at 1
      - The output region's clock then runs in every cycle. The east registers load only on beats, and the mask
-       copy only with ``mask_load``, so only power changes. No run of a port-level bench can see it.
+       copy only with ``mask_load``, so release 1.1's locked bench sees no change, and the mutant stays a survivor
+       there. Release 2.2's bench kills it with ``mask_sample_reset``: after a sample reset between bursts, the
+       running clock takes the east outputs to 0 one edge early (Interface of the dedispersion slice, Resets).
 
 The default draw on release 1.1's patched RTL caught 27 of 30 and 15 of 20, with one mutant proved
 equivalent. Its survivors are the same changes as rows 8, 20 (numbered 21 there), 91, 96, 102, 107 and 109
-above, and the new row 1.1/9.
+above, and the new row 1.1/9. On release 2.2's patched RTL (``make metal-function-check`` at b87dd5b) the
+default draw caught 29 of 30 and 15 of 20. Its mutant 9 is the change of row 1.1/9, caught by the run with
+``mask_sample_reset``, and its survivors are the changes of rows 8, 91, 96, 102, 107 and 109.

@@ -164,3 +164,89 @@ six timing models of release 1.1 are committed in ``abstract/release_1.1/`` by `
 release 1.0's, and the ECO configuration's rebuilt check compares both the LEF and those models with the views
 just built.
 
+
+Releases 2.1 and 2.2
+--------------------
+
+``make spare-handoff`` and ``make metal-handoff`` write the views of releases 2.1 and 2.2 by the rules above,
+each from the final database of its own build. Neither release moves a pin, so each target also stops unless
+its LEF equals the committed ``abstract/dedispersion_slice.lef``. Both add a spare map, and release 2.2 adds the
+list of what its metal change altered. The LEF stays release 1.0's committed file, and the other small views
+are committed beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Release
+     - Views written by, into
+     - Committed by, into
+     - Committed views
+   * - 2.1
+     - ``make spare-handoff``, ``build/spare/handoff/``
+     - ``make spare-abstract``, ``abstract/release_2.1/``
+     - the six timing models and ``dedispersion_slice_spare_map.csv``
+   * - 2.2
+     - ``make metal-handoff``, ``build/metal/handoff/``
+     - ``make metal-abstract``, ``abstract/release_2.2/``
+     - the six timing models, ``dedispersion_slice_spare_map.csv`` and ``dedispersion_slice_metal_change.txt``
+
+The rebuilt check of each configuration (``signoff/dedispersion_slice_spare.toml`` and
+``signoff/dedispersion_slice_metal.toml``) compares the committed LEF and every committed file of its release
+folder with the views just built.
+
+Spare map
+~~~~~~~~~
+
+``scripts/spare_map.py`` writes the map from the final DEF, one row for each spare or tie cell, sorted by group.
+Release 2.1's map has 1,278 rows: 1,136 unused spares and 142 tie cells. In release 2.2's map, six cells of group
+g33 read ``used``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Column
+     - Content
+   * - ``group``
+     - ``g01`` to ``g71``
+   * - ``region``
+     - ``input``, ``subband``, ``transform`` or ``output``, from the cell's position across the core, so a group
+       on the edge of a region can name two
+   * - ``x_um``, ``y_um``
+     - the cell's placement point (its lower left corner) in um from the die's origin
+   * - ``instance``
+     - ``spare_`` with the group and the kind, for example ``spare_g33_nand2_1``
+   * - ``master``
+     - the library cell, for example ``NAND2xp5_ASAP7_75t_R``
+   * - ``use``
+     - ``unused`` (every input on the group's tie nets), ``used`` (taken by a change) or ``tie`` (the group's
+       TIELO and TIEHI)
+
+Change list
+~~~~~~~~~~~
+
+``scripts/metal_change.py`` compares release 2.1's final DEF with release 2.2's and reads the spare
+assignment. It stops if a cell or the supply wiring differs, since the change would then not be in metal alone.
+The list has one line for each item:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Line
+     - Content
+   * - ``# Metal change from ... to ...``
+     - the two layouts compared
+   * - ``layers M1 V1 ... M7``
+     - every mask layer on which a net's wires or vias differ, from the bottom up
+   * - ``spare SPARE MASTER group GROUP takes CELL``
+     - a spare that the change uses and the cell of the mapped cone that it stands for, for example ``spare
+       spare_g33_aoi21 AOI21xp5_ASAP7_75t_R group g33 takes eco__116827_``
+   * - ``net NAME new``, ``changed`` or ``removed``
+     - a net that release 2.1 lacks, a net of release 2.1 whose pins or wires differ, or one that release 2.2
+       lacks
+
+Release 2.2's list names 13 layers (M1 to M7, V1 to V6), six spares and 15 nets. Six nets are new, and the
+changed ones are the six register outputs that the cone taps, group g33's two tie nets and the old data net of
+the changed register.

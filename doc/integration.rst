@@ -587,3 +587,67 @@ Chip integration must take again:
 
 The register map is unchanged.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with 71 groups of spare cells added on free sites, so that a later
+change of the function can be made in the metal layers alone. The groups hold 1,136 spare cells and 142 tie
+cells, and every ``clk_core`` and ``clk_smp`` flop has a group within 20 um. No release 2.0 cell is moved,
+resized or removed. The spares have tied inputs and open outputs, and the spare flops are on no scan chain and
+have their clock pins tied low. The function, the register map, the scan chains and the clock trees are
+therefore those of release 2.0. Pins, pin order and outline are release 1.0's, and the LEF abstract equals
+release 1.0's file byte for byte (``make spare-handoff`` compares them). Nothing changes at the pins, and the LEF
+is not taken again.
+
+Chip integration must take again:
+
+* the GDS, the netlists and the SPEF of the spare layout, which ``make spare-handoff`` writes into
+  ``build/spare/handoff/``, because the spare cells, the tie cells and their nets are new,
+* the timing models of both modes at SS, TT and FF, ``abstract/release_2.1/dedispersion_slice_MODE_CORNER.lib``,
+  because the tie nets couple to the wires beside them,
+* the boundary SDC of both modes from the same folder. The budgets are unchanged, but the register named as
+  ``-reference_pin`` for the budgets that count from the mean clock arrival can differ from release 2.0's,
+* the spare map, ``abstract/release_2.1/dedispersion_slice_spare_map.csv``, which lists every spare and tie cell
+  with its group, place and use (Hand-off views, Releases 2.1 and 2.2).
+
+Release 2.2
+-----------
+
+Release 2.2 clears STATUS.sync_error in the core cycle in which the stream restarts (Interface of the
+dedispersion slice, Clearing STATUS.sync_error). The change is made in metal alone on release 2.1's layout. Six
+spare cells of group g33, within 5 um of the changed register, take the new logic, and the 15 nets that the
+change touches are routed again with every other net held. No cell is added, removed, moved or resized, and pins,
+outline and clock tree are release 2.1's. The LEF abstract again equals release 1.0's file (``make
+metal-handoff`` compares them), so nothing changes at the pins.
+
+The change list, ``abstract/release_2.2/dedispersion_slice_metal_change.txt``, names the mask layers that differ
+from release 2.1:
+
+.. list-table:: Mask layers of release 2.2 against release 2.1
+   :header-rows: 1
+
+   * - Layers
+     - Release 2.2
+   * - base layers
+     - unchanged
+   * - M1 to M7, V1 to V6
+     - changed
+   * - V7, M8, V8, M9
+     - unchanged
+
+Chip integration must take again:
+
+* the GDS, the netlists and the SPEF, which ``make metal-handoff`` writes into ``build/metal/handoff/``,
+* the timing models of both modes at SS, TT and FF, ``abstract/release_2.2/dedispersion_slice_MODE_CORNER.lib``,
+  because the paths into the STATUS.sync_error register and the wires beside the changed nets differ,
+* the boundary SDC of both modes from the same folder, for the reason given under release 2.1,
+* the spare map, ``abstract/release_2.2/dedispersion_slice_spare_map.csv``, in which the six cells of g33 are
+  marked as used.
+
+Firmware can now clear STATUS.sync_error without a core reset. Writing CONTROL.enable 0 and then 1 clears the
+bit in the cycle in which the stream restarts, and the slice then searches for the stream as after any restart.
+The register copies and the chirp table keep their contents, so the chirp table need not be loaded again over
+the ring. A CONTROL write that keeps enable at 1 leaves the bit set. STATUS reaches the ring through a
+synchronizer, so a read just after the write's reply may still show the bit set. Up to release 2.1 only the core
+reset clears it.
