@@ -53,6 +53,7 @@ dedispersion_slice-metal,die_area_um2,31659
 dedispersion_slice-metal,excepted_endpoints,258
 dedispersion_slice-metal,exceptions,29
 dedispersion_slice-metal,hold_slack_ns,0.008839
+dedispersion_slice-metal,logic_power_mw,14.4162
 dedispersion_slice-metal,max_delays_ns,14.8828
 dedispersion_slice-metal,period_ns,0.976562
 dedispersion_slice-metal,power_mw,77.4299
@@ -68,6 +69,7 @@ dedispersion_slice-spare,die_area_um2,31659
 dedispersion_slice-spare,excepted_endpoints,258
 dedispersion_slice-spare,exceptions,29
 dedispersion_slice-spare,hold_slack_ns,0.008776
+dedispersion_slice-spare,logic_power_mw,14.4159
 dedispersion_slice-spare,max_delays_ns,14.8828
 dedispersion_slice-spare,period_ns,0.976562
 dedispersion_slice-spare,power_mw,77.4296
