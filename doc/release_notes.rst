@@ -6,6 +6,354 @@ release run of the sign-off command (``signoff run ... --release``) that ends in
 below gives the runs that built and signed it off, its figures, what it closed and what it left open. Every
 figure names the run that made it, and the newest release comes first.
 
+Release 2.2
+-----------
+
+Release 2.2 clears STATUS.sync_error in the core cycle in which the stream restarts, where ``enable_copy &&
+map_valid`` holds while ``stream_enable`` is still 0 (Interface of the dedispersion slice, Clearing
+STATUS.sync_error). Firmware can then clear the bit by writing CONTROL.enable 0 and then 1, without the core
+reset that would also clear the chirp table. The clear needs no new register. The RTL and bench changes are a
+second pair of patches in ``eco/sync_clear/``, with a design description of their own, and ``make
+metal-source`` applies them after release 1.1's.
+
+The change is made in metal alone on release 2.1's routed database. ``make metal-edits`` finds and proves the
+changed register (``u_scheduler/status_sync_error``) as release 1.1's ECO did, maps its cone again by synthesis
+restricted to the spare kinds and proves the result. ``make metal-assign`` puts each of the cone's six cells on
+the nearest free spare of its kind, all of them in group g33 within 5 um of the register. ``make metal`` then
+moves the pins from the tie nets onto the change's nets and routes the 15 nets with every other net held. No
+cell is added, removed, moved or resized. The sign-off configuration is ``signoff/dedispersion_slice_metal.toml``,
+with release 2.0's goals, ``nets_rerouted`` at 15 and a [frozen] table whose start is release 2.1's final
+layout, keeping ports, pins, pin order, outline, base layers, clock tree and the layers V7, M8, V8 and M9.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 18 40
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - 37
+     - development of the metal change: ``make metal-edits``, ``metal-assign`` and ``metal``, the own checks,
+       the proofs and sign-off's frozen check alone
+     - b72d4c4 to ecc3cea
+     - no whole sign-off run. Frozen check passed, own checks and proofs passed.
+   * - 38
+     - ``make metal-signoff`` from a clean build, releases 2.0 and 2.1 included, its sign-off run with
+       ``--release``
+     - ecc3cea, and 508ceb2
+     - SIGNOFF FAIL on the record check alone (no recorded logic power for release 2.2); after the figures were
+       recorded, the sign-off run repeated on the same build with ``--release``: SIGNOFF PASS, 31 checks,
+       release true, nothing not run. Own checks and proofs passed.
+
+Results
+~~~~~~~
+
+The last column names the run that made each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 34 10
+
+   * - Figure
+     - Limit or goal
+     - Release 2.2
+     - Run
+   * - logic power, ``power_mw - macro_power_mw``, TT, workload
+     - ≤ 16.146 mW
+     - 14.416 mW
+     - 38
+   * - total power, TT, workload
+     - ≤ 80.946 mW
+     - 77.430 mW
+     - 38
+   * - leakage inside the power figure, TT
+     - none
+     - 1.597 mW
+     - 38
+   * - standard-cell leakage at SS (own)
+     - < 0.687 mW
+     - 0.322 mW (run 37's layout, the same as run 38's)
+     - 38
+   * - setup at SS, hold at FF, both modes
+     - ≥ 0
+     - setup +47.0 ps (func, SS), hold +9.3 ps (func, FF) and +8.8 ps (shift, FF)
+     - 38
+   * - changed paths into ``status_sync_error``, setup at SS and hold at FF (router's timing)
+     - ≥ 0
+     - +508.9 ps and +54.9 ps
+     - 37
+   * - clk_core insertion, skew with the macro clock pins, SS (own clock report)
+     - ≤ 350, ≤ 80 ps
+     - 321.3, 73.7 ps, as in release 2.0
+     - 37
+   * - clk_smp insertion and skew, SS (own clock report)
+     - ≤ 350 and 80 ps
+     - 190.2 and 56.1 ps, as in release 2.0
+     - 37
+   * - static IR drop, worst rail
+     - ≤ 2.5%
+     - 2.15%
+     - 38
+   * - spares taken
+     - kinds of one group
+     - 6 of 1,136, all in g33: AOI21, two NAND2, NOR2, INV and BUF
+     - 37
+   * - cells added, removed, resized, moved (frozen)
+     - 0
+     - 0, 0, 0, 0
+     - 37
+   * - nets rerouted (frozen)
+     - goal 15
+     - 15 (6 new, 9 changed)
+     - 37
+   * - mask layers changed
+     - metal and via layers only
+     - M1 to M7 and V1 to V6. Base layers, V7, M8, V8 and M9 unchanged.
+     - 37
+   * - equivalence of the final netlist with release 2.2's RTL
+     - proved, 0 open
+     - proved: sign-off's check of all 8,879 registers against the gated netlist, and the own chain from the RTL
+       through both synthesis netlists and the reference placed netlist to the final netlist (run 38)
+     - 38
+   * - mutants killed, all and control; coverage
+     - bars of the limits
+     - 29 of 30 and 15 of 20 caught; 977 of 977 lines and 384 of 384 branches
+     - 38
+   * - checks under the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks, release true
+     - 38
+
+Closed
+~~~~~~
+
+* STATUS.sync_error clears where the stream restarts, with no new register (review row E1). The bench adds
+  runs for a clear by re-enable, a bit that stays set without a start, a core reset with enable 0 and 1 (where
+  map_valid starts the stream with enable already set), a ring reset with its resend of CONTROL, and the clear
+  cycle (``sync_clear_enable``, ``sync_kept``, ``sync_clear_core``, ``sync_clear_ring``, ``sync_clear_cycle``).
+* A sync error can't be detected in the cycle of a start, as the interface explains, and an assertion beside
+  the RTL change fails any simulation in which the two meet. ``sync_clear_cycle`` brings sync marks and starts
+  close together to aim at it (review row E4).
+* A sample reset with a mask set now has a test (``mask_sample_reset``), which kills mutant 1.1/9. ``make
+  metal-function-check`` at b87dd5b passed lock, design, bench, coverage (977 of 977 lines, 384 of 384 branches)
+  and mutants (29 of 30 and 15 of 20 caught).
+* The cone is mapped onto the spare kinds alone, and release 1.1's netlist with the six cells added is proved
+  equal to release 2.2's synthesis netlist, which is proved equal to its RTL (``make metal-edits``, review row
+  E3, run 37).
+* On the development build the frozen check found no cell added, removed, resized or moved, 15 nets rerouted,
+  and base layers, clock tree and the layers V7 to M9 unchanged. The router's checker found no marker (review
+  row E2, run 37).
+* On the development build the final netlist proved against release 2.2's RTL through both synthesis netlists
+  and a reference placed netlist with the change's cells, shift off and in the functional mode, and against that
+  reference in shift. The changed register keeps its new synthesis name in the gated netlist, so that the link
+  that pairs registers by name finds it (run 37).
+* The views of release 2.2 (``make metal-handoff``), whose LEF equals release 1.0's, and its timing models,
+  spare map and change list in ``abstract/release_2.2/`` (``make metal-abstract``).
+
+Open
+~~~~
+
+The items of release 2.1 still hold. Release 2.2 adds these:
+
+* The change touches 13 mask layers, M1 to M7 and V1 to V6. Its new nets need M2 and M3 alone, but the router
+  routes a net anew once its pins change, and four of the six register outputs that the cone taps run up to M7.
+  A change held to the lower layers would need a router that keeps a changed net's existing wires.
+* The assertion of review row E4 sits beside the RTL change rather than in the bench, because sign-off's design
+  check does not let the bench reach inside the design. It is part of the patched RTL, so it runs in every
+  simulation of release 2.2.
+* Group g33 has no AOI21 or buffer left, so a later change near that register takes those kinds from another
+  group.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with spare cells added and nothing else changed, the base for later
+changes in metal alone. The RTL, the bench and the design description are release 1.1's, as in release 2.0.
+``make spare`` builds it in ``build/spare/`` from release 2.0's final database. Fill is taken out under the
+chosen sites, 71 spare groups are placed, fill goes back, and the 142 tie nets are routed on M2 and M3 with
+every other wire held as an obstruction. A site is taken only where the cell's M1, V1 and M2 shapes clear every
+routed wire and via.
+
+A group holds one SDFHx1 scan flop, three INVx1, two NAND2xp5, two NOR2xp33, two NAND3xp33, one AOI21xp5, two
+OAI21xp5, one AOI22xp5, one XOR2xp5 and one BUFx2, all RVT, with a TIELO and a TIEHI. ASAP7 has no 2:1
+multiplexer, so a change builds one from an AOI22 and an inverter. Inputs are tied and outputs left open, and
+every instance is named ``spare_`` with its group and kind, so that the own checks and the frozen check's
+exception find them. The spare flops are on no scan chain and their clock pins are tied, so the chain table and
+the clock trees are release 2.0's. Run 35 derives the groups and the mix. The sign-off configuration is
+``signoff/dedispersion_slice_spare.toml``, with release 2.0's goals, ``nets_rerouted`` at 142 and a [frozen]
+table whose start is release 2.0's final layout, keeping ports, pins, pin order, outline, placement, clock tree
+and logic, with ``spare_*`` excepted.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 18 40
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - 35
+     - the spare plan: ``make spare-plan`` and ``make spare-cones`` on release 2.0's layout
+     - 885c9b2 (the record)
+     - no sign-off run. The goal of 142 rerouted nets was set before the first spare layout.
+   * - 36
+     - ``make spare-signoff`` from a clean build, release 2.0 included, its sign-off run with ``--release``
+     - 39998f1, and 508ceb2
+     - SIGNOFF FAIL on the record check alone (no recorded figures for release 2.1); after the figures were
+       recorded, the sign-off run repeated on the same build with ``--release``: SIGNOFF PASS, 31 checks,
+       release true, nothing not run.
+
+Results
+~~~~~~~
+
+Release 2.0's figures are those of run 32. The last column names the run that made release 2.1's figure, and
+"development" is the development build of ``make spare``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 26 10
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0
+     - Release 2.1
+     - Run
+   * - logic power, ``power_mw - macro_power_mw``, TT, workload
+     - ≤ 16.146 mW
+     - 14.415 mW
+     - 14.416 mW
+     - 36
+   * - total power, TT, workload
+     - ≤ 80.946 mW
+     - 77.429 mW
+     - 77.430 mW
+     - 36
+   * - leakage inside the power figure, TT
+     - none
+     - 1.597 mW
+     - 1.597 mW
+     - 36
+   * - standard-cell leakage at SS (own)
+     - < 0.687 mW
+     - 0.321 mW
+     - 0.322 mW (the spares' Liberty figures add 0.0012 mW)
+     - 36
+   * - setup at SS, func
+     - ≥ 0
+     - +47.0 ps
+     - +47.0 ps
+     - 36
+   * - hold at FF, both modes
+     - ≥ 0
+     - +8.8 ps
+     - +8.8 ps (shift), +9.3 ps (func)
+     - 36
+   * - clk_core insertion, skew with the macro clock pins, SS (own clock report)
+     - ≤ 350, ≤ 80 ps
+     - 321.3, 73.7 ps
+     - 321.3, 73.7 ps
+     - development
+   * - clk_smp insertion and skew, SS (own clock report)
+     - ≤ 350 and 80 ps
+     - 190.2 and 56.1 ps
+     - 190.2 and 56.1 ps
+     - development
+   * - static IR drop, worst rail
+     - ≤ 2.5%
+     - 2.15%
+     - 2.15%
+     - 36
+   * - spare groups, spare cells, tie cells
+     - none
+     - none
+     - 71, 1,136, 142
+     - 35
+   * - largest distance from a clk_core or clk_smp flop to its group (Manhattan)
+     - ≤ 20 um
+     - none
+     - 17.2 um
+     - 35
+   * - spare and tie cell area
+     - none
+     - none
+     - 104.6 um2 (1.35% of release 2.0's 7,762 um2)
+     - 35
+   * - cells added, removed, resized, moved (frozen)
+     - ``spare_*`` only
+     - none
+     - 1,278, 0, 0, 0
+     - development
+   * - nets rerouted (frozen)
+     - goal 142
+     - none
+     - 142
+     - development
+   * - wire length
+     - none
+     - 311,333 um
+     - 312,210 um
+     - development
+   * - equivalence of the final netlist with the patched RTL
+     - proved, 0 open
+     - proved
+     - proved: sign-off's check of all 8,879 registers, unused spares left out, and the own chain through release
+       2.0's netlists (run 36)
+     - 36
+   * - mutants killed, all and control; coverage
+     - bars of the limits
+     - passed
+     - 27 of 30 and 15 of 20 caught; 976 of 976 lines and 386 of 386 branches
+     - 36
+   * - checks under the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks (run 31)
+     - SIGNOFF PASS, 31 checks, release true
+     - 36
+
+The flow's own timing report of the development build gives release 2.0's worst slacks for every path group,
+within 1.1 ps.
+
+Closed
+~~~~~~
+
+* Every clk_core and clk_smp flop has a group within 17.2 um, with 71 groups on a staggered grid and the points
+  added for the macro channels (run 35).
+* The mix follows release 1.1's changed cones mapped to the spare kinds, with one more inverter, NAND3 and OAI21
+  than the first mix and no multiplexer (``make spare-cones``, review row E3).
+* Spare sites clear the routed M1, V1 and M2 shapes, and the tie nets are routed with every other net held. On
+  the development build the router's checker found no marker, and the frozen check found every release 2.0
+  cell and pin and the clock tree unchanged, with the 142 tie nets the only nets rerouted (review row E2).
+* The own checks that count flops (gated and SLVT shares, chain order, untimed endpoints, clock report) leave
+  unused spares out by their prefix and say so, and fail on a faulty spare (``make spare-checks-bad``).
+* The layout netlist for the proofs leaves out unused spare cells, and stops on a spare with an open input or a
+  tied spare that drives a load. On the development build the final netlist then proved against the RTL
+  through release 2.0's chain, shift off, functional and in shift (``make spare-equiv``).
+* The views of release 2.1 (``make spare-handoff``), whose LEF equals release 1.0's, and its timing models and
+  spare map in ``abstract/release_2.1/`` (``make spare-abstract``).
+
+Open
+~~~~
+
+The items of release 2.0 still hold, since its layout is unchanged. Release 2.1 adds these:
+
+* The spares are 2.2% of the cells, above the plan's estimate of about 1.3%, because the macro channels of the
+  subband and transform regions left flops out of reach of the grid and took 18 more groups.
+* The distance from the clk_ring flops to their nearest group was not measured.
+* The mix is meant for changes of a few gates near one register. A change of release 1.1's size would need
+  about 123 groups' worth of OAI21 and can't be made in metal alone.
+* No change has used a spare flop yet. One that does must connect its clock to the nearest leaf net, which adds
+  a sink (up to about 6 ps on that leaf at SS, against 6.3 ps of skew room), leave clock_tree out of its frozen
+  keep with the reason, and stitch the flop into its chain with the chain table updated.
+* Release 2.1 signs off with release 1.1's locked bench, in which mutant 1.1/9 survives and a sample reset with
+  a mask set has no test. Release 2.2's bench covers both.
+
 Release 2.0
 -----------
 
@@ -151,7 +499,9 @@ Open
 * clk_core's skew with the macro clock pins is 73.7 of 80 ps at SS, because the macros lead on purpose.
 * The transform region and the free clk_core tree got no local gates, and RTL changes that would let more
   groups be gated are listed in run 26 for a later revision.
-* Shift mode is timed only in sign-off. Mutant 1.1/9 survives, and a sample reset with a mask set has no test.
+* Shift mode is timed only in sign-off.
+* Release 2.0 signs off with release 1.1's locked bench, in which mutant 1.1/9 survives and a sample reset with
+  a mask set has no test. Release 2.2's bench tests one (``mask_sample_reset``) and kills the mutant.
 * DRC on release 2.0 covered 196 of the 325 windows (the default draw and seeds 1 to 11, 0 judged markers,
   run 32); 129 have never been checked.
 
@@ -274,9 +624,10 @@ timed only in sign-off and sign-off's random-cycle RTL comparison. Release 1.1 a
   ``u_scheduler/dp_reset``, whose buffered net now also feeds the output stage's new cones, and the ECO leaves
   release cells untouched.
 * Wire length grew 4.7% for 512 cells, mostly in the drop logic's three select nets of about 155 loads.
-* The surviving mutant 1.1/9 (the output gate's window term stuck at 1) changes only power, and no port-level
-  test can see it.
-* A sample reset with a mask set has no test, and the first-beat coincidence of review row M2 can't be aimed at.
+* Mutant 1.1/9 (the output gate's window term stuck at 1) survives release 1.1's locked bench and stays a
+  listed survivor there. Release 2.2's bench kills it with a timed sample reset (``mask_sample_reset``).
+* Release 1.1's bench has no sample reset with a mask set, which release 2.2's bench tests
+  (``mask_sample_reset``). The first-beat coincidence of review row M2 can't be aimed at.
 * The DRC deck has checked 196 of release 1.0's 325 windows over ten draws (run 24), and release 1.1's layout
   on the default draw's 65. The other windows have never been checked.
 

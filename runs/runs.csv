@@ -33,3 +33,8 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,make lowpower-signoff from a clean build at b17c37f; SIGNOFF PASS with 30 checks; goals 5/5; own checks passed; final netlist proved against the patched RTL through the ungated and gated synthesis netlists and the placed netlist; layout equal to run 28's; DRC seeds 1 to 11 cover 196 of 325 windows
 33_eco_signoff,2026-12-25,sign-off,48.7,0.0,9.1,0,0,8038,make eco-signoff from a clean build at b17c37f (release 1.1); SIGNOFF PASS with 31 checks; figures and layout those of run 22
 34_make_signoff,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from a clean build at b17c37f (release 1.0); SIGNOFF PASS with 30 checks; rebuilt 7/7 and record 17/17; figures those of runs 18 25 and 30
+35_spare_plan,2026-12-25,spare plan,,,,,,,staggered grid of 17 um over release 2.0's 8152 clk_core and clk_smp flops; 53 grid points and 18 added; 71 groups of 16 spares and 2 tie cells (1278 cells; 104.6 um2); flops within 17.2 um of a group; goal of 142 rerouted nets set
+36_spare_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make spare-signoff from a clean build at 39998f1 (release 2.1); first sign-off run failed the record check alone (no recorded figures); repeated with --release at 508ceb2 on the same build: SIGNOFF PASS with 31 checks and release true; frozen 8/8 with 1278 cells added and 142 nets rerouted
+37_metal_change,2026-12-25,metal change,47.0,0.0,8.8,0,0,7866,release 2.2 mapped to 6 spares of g33; 15 nets routed on M2 to M7 with every other net held; changed paths +508.9 ps setup at SS and +54.9 ps hold at FF; frozen 10/10 with nets_rerouted 15; own checks and proofs passed
+38_metal_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make metal-signoff from a clean build at ecc3cea (release 2.2); record check failed alone on logic_power_mw; repeated with --release at 508ceb2 on the same build: SIGNOFF PASS with 31 checks and release true; own checks and proofs passed; DRC default draw and seeds 1 to 3 cover 152 of 325 windows
+39_final_signoffs,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from a clean build at 7e2bb60 (release 1.0): SIGNOFF PASS with 30 checks and figures of runs 18 30 and 34; releases 1.1 and 2.0 rebuilt byte for byte with own checks and proofs passed and their sign-off runs not repeated
