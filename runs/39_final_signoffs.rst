@@ -34,11 +34,11 @@ slot to releases 2.1 and 2.2, and its remaining steps were run on the same build
      - proved through both synthesis netlists and the placed netlist, chains in table order
    * - sign-off run
      - not run
-     - @LOWPOWER@
+     - not run
 
 Not done
 --------
 
-Release 1.1's sign-off run at this commit was not made, and so it is not shown to pass here. What that run
-would read is what run 33 read: its configuration is unchanged, its layout is run 33's byte for byte, and its
-built timing models equal the committed ones.
+Release 1.1's and release 2.0's sign-off runs at this commit were not made, and so they are not shown to pass
+here. What those runs would read is what runs 33 and 32 read: their configurations are unchanged, their layouts
+are those runs' byte for byte, and their built timing models equal the committed ones.
