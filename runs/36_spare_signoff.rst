@@ -14,7 +14,9 @@ repeated with ``--release`` on the same clean build, with the clone brought to 5
 39998f1 do not touch what the spare stage builds from, and the target's remaining steps followed: the own checks and the proofs of ``make spare-checks`` and ``make
 spare-equiv``, run on the build as it stood. The repeated run ended in SIGNOFF PASS with 31 checks,
 record 18 of 18 after the logic power row was added too (508ceb2), release true and nothing not run. Its
-excerpt is in ``signoff/last_signoff_spare.txt``.
+excerpt is in ``signoff/last_signoff_spare.txt``. The own checks passed, with every check failing on its faulty
+copy of the layout (``make spare-checks-bad``) and 0.3224 mW of standard-cell leakage at SS, and the final netlist
+was proved against the RTL through release 2.0's netlists, with the chains in table order.
 
 ::
 
