@@ -250,3 +250,123 @@ The list has one line for each item:
 Release 2.2's list names 13 layers (M1 to M7, V1 to V6), six spares and 15 nets. Six nets are new, and the
 changed ones are the six register outputs that the cone taps, group g33's two tie nets and the old data net of
 the changed register.
+
+Make targets
+------------
+
+Every result is rebuilt by make from committed files. A stage is redone when the content of its inputs
+changes, not their dates. ``build/`` may be a link to a cache folder; a whole sign-off target empties the
+folders that it builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the test command that CI runs: the model tests and schedule proof, sign-off's lock, design, bench,
+       coverage and mutant checks of release 1.0 (``rtl/``, ``tb/``) and of release 2.2 (``make
+       metal-function-check``, on the copy with the patches of releases 1.1 and 2.2), the engine assertions,
+       and release 2.0 through global placement with its flow and floorplan checks, the shift hold proof,
+       sign-off's early check and the placed netlist's equivalence with the patched RTL. The rest is left to
+       the whole sign-offs: release 1.0's placement, routing and equivalence to ``make signoff``, whose
+       sign-off also runs the checks of the early one, release 1.1's function checks and layout to ``make
+       eco-signoff``, and the layouts and sign-offs of releases 2.0, 2.1 and 2.2 to ``make lowpower-signoff``,
+       ``make spare-signoff`` and ``make metal-signoff``.
+   * - ``make flow``
+     - release 1.0, synthesis to GDS in ``build/dedispersion_slice/``
+   * - ``make checks``
+     - the own target checks: clock report, gated, SLVT and clock-off shares, utilization, reset and scan
+       simulation, engine assertions, shift hold proof, reset release
+   * - ``make handoff``, ``abstract``
+     - the hand-off views, and their LEF and timing models copied into ``abstract/``
+   * - ``make equiv-final``, ``hold-trace``, ``instance-classes``, ``picture``
+     - the final netlist's equivalence and chains, hold buffers, instances by class, ``doc/layout.png``
+   * - ``make signoff``
+     - release 1.0 from a clean build: flow, views, ``signoff run``, own checks, equivalence, hold trace.
+       ``make flow handoff`` alone gives the layout and the views.
+   * - ``make eco``, ``eco-handoff``, ``eco-checks``, ``eco-equiv``
+     - release 1.1's layout in ``build/eco/``, its views, own checks and equivalence
+   * - ``make eco-signoff``
+     - release 1.1 from a clean build: flow, ECO, frozen check, views, ``signoff run`` on
+       ``signoff/dedispersion_slice_mask.toml``, own checks, equivalence
+   * - ``make lowpower``, ``lowpower-handoff``, ``lowpower-checks``, ``lowpower-equiv``, ``lowpower-picture``
+     - release 2.0's layout in ``build/lowpower/``, its views, own checks (with the regional share's bad
+       input, the Vt swap listing and the leakage against release 1.1's), equivalence and ``doc/layout.png``
+   * - ``make lowpower-equiv-placed``
+     - release 2.0's placed netlist against the patched RTL, through its synthesis netlists without and with
+       the inferred gates (in ``make ci``)
+   * - ``make lowpower-signoff``
+     - release 2.0 from a clean build: flow, views, ``signoff run`` on
+       ``signoff/dedispersion_slice_lowpower.toml``, own checks, equivalence
+   * - ``make spare-plan``, ``spare``, ``spare-handoff``, ``spare-abstract``, ``spare-checks``, ``spare-equiv``
+     - release 2.1 in ``build/spare/``: the spare plan, the spares on release 2.0's routed layout with their tie
+       nets routed and every other net held, its views and spare map, own checks (with the faulty spare
+       copies of ``make spare-checks-bad``) and equivalence
+   * - ``make spare-signoff``
+     - release 2.1 from a clean build, release 2.0 included, with ``signoff run`` on
+       ``signoff/dedispersion_slice_spare.toml`` (``SIGNOFF_OPTIONS=--release`` makes it the release run)
+   * - ``make spare-cones``, ``metal-source``, ``metal-function-check``, ``metal-edits``, ``metal-assign``
+     - release 1.1's cones on the spare kinds; release 2.2's patched copy, its function checks (in ``make
+       ci``), its change mapped onto the spare kinds and proved, and assigned to free spares
+   * - ``make metal``, ``metal-handoff``, ``metal-abstract``, ``metal-checks``, ``metal-equiv``, ``metal-picture``
+     - release 2.2 in ``build/metal/``: the pin moves and held routing on release 2.1's layout, the change
+       list, its views, own checks, equivalence and ``doc/layout.png``
+   * - ``make metal-signoff``
+     - release 2.2 from a clean build, releases 2.0 and 2.1 included, with ``signoff run`` on
+       ``signoff/dedispersion_slice_metal.toml`` (``SIGNOFF_OPTIONS=--release`` as for release 2.1)
+   * - ``make regional-gates``, ``leakage-report``
+     - one regional gate per region on the trunk, and standard-cell leakage at SS, of any build's final layout
+       (``BUILD=build/eco`` for release 1.1)
+   * - ``python3 model/make_cases.py``
+     - regenerates the test cases in ``tests/cases/`` from the reference model
+
+``rtl/`` and ``tb/`` hold release 1.0, ``eco/`` the patches of release 1.1 (which releases 2.0 and 2.1 build
+too), ``eco/sync_clear/`` those of release 2.2, ``flow/lowpower_settings.tcl`` release 2.0's own settings,
+``doc/`` the design documents and ``runs/`` the record of layout runs.
+
+Whole sign-offs: time and memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release's whole sign-off target, run from an empty build folder at commit 9d32b43 with 8 threads and
+``-j 8`` (runs 42 to 46). The time without the wait is the target's wall time less the time it waited for
+another release's sign-off run to end. Peak memory is the largest sum of the resident sizes of its processes
+(an upper bound) and the largest single process; the sign-off run sets both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Target
+     - Build and views
+     - Sign-off run
+     - Without the wait
+     - Peak memory, summed and largest
+   * - ``make signoff`` (release 1.0)
+     - 6 min
+     - 41 min
+     - 51 min
+     - 18.9, 8.8 GiB
+   * - ``make eco-signoff`` (release 1.1)
+     - 11 min
+     - 33 min
+     - 49 min
+     - 22.1, 9.1 GiB
+   * - ``make lowpower-signoff`` (release 2.0)
+     - 7 min
+     - 37 min
+     - 51 min
+     - 18.1, 8.7 GiB
+   * - ``make spare-signoff SIGNOFF_OPTIONS=--release`` (release 2.1)
+     - 18 min
+     - 39 min
+     - 67 min
+     - 21.9, 9.4 GiB
+   * - ``make metal-signoff SIGNOFF_OPTIONS=--release`` (release 2.2)
+     - 26 min
+     - 41 min
+     - 75 min
+     - 22.5, 8.7 GiB
+
+Two sign-off runs side by side would reach about 45 GiB at these summed peaks, close to the machine's 48 GiB;
+that was not tried. The builds of other releases ran beside one sign-off run without trouble.

@@ -6,6 +6,75 @@ release run of the sign-off command (``signoff run ... --release``) that ends in
 below gives the runs that built and signed it off, its figures, what it closed and what it left open. Every
 figure names the run that made it, and the newest release comes first.
 
+Every release at one commit
+---------------------------
+
+At commit 9d32b43 each release's make target ran from an empty build folder, in a clean clone of its own, and
+ended in SIGNOFF PASS in its one sign-off run, with its own checks and proofs run by the target after it (runs
+42 to 46). Each final layout is byte for byte the one that the release's earlier runs signed off. Power is the
+total over the workload at TT, setup the functional worst slack at SS, hold the worst of both modes and all
+corners; the wall time includes the wait for the one sign-off slot (run 42's record gives the build, wait,
+sign-off and peak memory of each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 9 16 9 8 9 9
+
+   * - Run
+     - Release
+     - Command
+     - Commit
+     - Verdict
+     - Setup
+     - Hold
+     - Power
+     - Wall time
+   * - 42
+     - 1.0
+     - ``make signoff``
+     - 9d32b43
+     - SIGNOFF PASS, 30 checks
+     - +127.8 ps
+     - +9.7 ps
+     - 80.921 mW
+     - 51 min
+   * - 43
+     - 1.1
+     - ``make eco-signoff``
+     - 9d32b43
+     - SIGNOFF PASS, 31 checks
+     - +48.7 ps
+     - +9.1 ps
+     - 80.946 mW
+     - 147 min
+   * - 44
+     - 2.0
+     - ``make lowpower-signoff``
+     - 9d32b43
+     - SIGNOFF PASS, 30 checks
+     - +47.0 ps
+     - +8.8 ps
+     - 77.429 mW
+     - 137 min
+   * - 45
+     - 2.1
+     - ``make spare-signoff SIGNOFF_OPTIONS=--release``
+     - 9d32b43
+     - SIGNOFF PASS, 31 checks, release true
+     - +47.0 ps
+     - +8.8 ps
+     - 77.430 mW
+     - 122 min
+   * - 46
+     - 2.2
+     - ``make metal-signoff SIGNOFF_OPTIONS=--release``
+     - 9d32b43
+     - SIGNOFF PASS, 31 checks, release true
+     - +47.0 ps
+     - +8.8 ps
+     - 77.430 mW
+     - 96 min
+
 Release 2.2
 -----------
 
@@ -48,6 +117,16 @@ Runs
      - SIGNOFF FAIL on the record check alone (no recorded logic power for release 2.2); after the figures were
        recorded, the sign-off run repeated on the same build with ``--release``: SIGNOFF PASS, 31 checks,
        release true, nothing not run. Own checks and proofs passed.
+   * - 46
+     - ``make metal-signoff SIGNOFF_OPTIONS=--release`` from an empty build folder, releases 2.0 and 2.1
+       included
+     - 9d32b43
+     - SIGNOFF PASS, 31 checks, release true, nothing not run, in its one sign-off run; own checks and proofs
+       passed. Layout byte for byte run 38's. The excerpt is in ``signoff/last_signoff_metal.txt``.
+   * - 47
+     - DRC draws on release 2.2's layout, seeds 4, 7, 13, 14, 15, 19, 21 and 30
+     - 9d32b43
+     - 0 judged markers in every draw; 210 of 325 windows covered, the g33 window among them (seeds 14 and 19)
 
 Results
 ~~~~~~~
@@ -167,6 +246,9 @@ The items of release 2.1 still hold. Release 2.2 adds these:
   simulation of release 2.2.
 * Group g33 has no AOI21 or buffer left, so a later change near that register takes those kinds from another
   group.
+* DRC has covered 210 of the layout's 325 windows in twelve draws, each with 0 judged markers (runs 46 and
+  47). The window of group g33 and the new nets is among them; eight windows on the change's rerouted register
+  outputs are not, seven of them mostly over macros.
 
 Release 2.1
 -----------
@@ -209,6 +291,11 @@ Runs
      - SIGNOFF FAIL on the record check alone (no recorded figures for release 2.1); after the figures were
        recorded, the sign-off run repeated on the same build with ``--release``: SIGNOFF PASS, 31 checks,
        release true, nothing not run.
+   * - 45
+     - ``make spare-signoff SIGNOFF_OPTIONS=--release`` from an empty build folder, release 2.0 included
+     - 9d32b43
+     - SIGNOFF PASS, 31 checks, release true, nothing not run, in its one sign-off run; own checks and proofs
+       passed. Layout byte for byte run 36's. The excerpt is in ``signoff/last_signoff_spare.txt``.
 
 Results
 ~~~~~~~
@@ -413,6 +500,11 @@ Sign-off runs
      - ``make signoff`` from a clean build (release 1.0)
      - b17c37f
      - SIGNOFF PASS with 30 checks, rebuilt 7/7, record 17/17, figures those of runs 18, 25 and 30
+   * - 44
+     - ``make lowpower-signoff`` from an empty build folder
+     - 9d32b43
+     - SIGNOFF PASS with 30 checks, goals 5/5, record 18/18; own checks and proofs passed. Layout byte for byte
+       run 32's. The excerpt is in ``signoff/last_signoff_lowpower.txt``.
 
 Results
 ~~~~~~~
@@ -521,7 +613,7 @@ new scan flops and routes the changed nets (run 21). The sign-off configuration 
 Sign-off runs
 ~~~~~~~~~~~~~
 
-Release 1.1 is declared on run 23. The excerpts of runs 22 and 23 are in ``signoff/last_signoff_mask.txt``.
+Release 1.1 is declared on run 23. ``signoff/last_signoff_mask.txt`` holds the excerpt of the latest run, 43.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +642,11 @@ Release 1.1 is declared on run 23. The excerpts of runs 22 and 23 are in ``signo
      - f4e6362
      - SIGNOFF PASS with 30 checks, rebuilt 7/7 and record 17/17. Release 1.0 still builds and signs off
        unchanged with the ECO in the repository. The run is recorded with run 20.
+   * - 43
+     - ``make eco-signoff`` from an empty build folder
+     - 9d32b43
+     - SIGNOFF PASS with 31 checks, frozen 7/7, goals 5/5, record 17/17; own checks and proofs passed. Layout
+       byte for byte run 22's. The excerpt is in ``signoff/last_signoff_mask.txt``.
 
 Results
 ~~~~~~~
@@ -643,7 +740,7 @@ and synthesis still gives 48,027 cells.
 Sign-off runs
 ~~~~~~~~~~~~~
 
-Release 1.0 is declared on run 19. The excerpts of both runs are in ``signoff/last_signoff.txt``.
+Release 1.0 is declared on run 19. ``signoff/last_signoff.txt`` holds the excerpt of the latest run, 42.
 
 .. list-table::
    :header-rows: 1
@@ -663,6 +760,11 @@ Release 1.0 is declared on run 19. The excerpts of both runs are in ``signoff/la
      - ``signoff run signoff/dedispersion_slice.toml --release`` on the layout of run 18
      - c7c8f1a
      - SIGNOFF PASS under the release bars.
+   * - 42
+     - ``make signoff`` from an empty build folder
+     - 9d32b43
+     - SIGNOFF PASS with 30 checks, rebuilt 7/7, record 17/17; own checks, proofs and hold trace passed.
+       Layout byte for byte run 39's. The excerpt is in ``signoff/last_signoff.txt``.
 
 Results
 ~~~~~~~

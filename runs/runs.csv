@@ -38,3 +38,11 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 37_metal_change,2026-12-25,metal change,47.0,0.0,8.8,0,0,7866,release 2.2 mapped to 6 spares of g33; 15 nets routed on M2 to M7 with every other net held; changed paths +508.9 ps setup at SS and +54.9 ps hold at FF; frozen 10/10 with nets_rerouted 15; own checks and proofs passed
 38_metal_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make metal-signoff from a clean build at ecc3cea (release 2.2); record check failed alone on logic_power_mw; repeated with --release at 508ceb2 on the same build: SIGNOFF PASS with 31 checks and release true; own checks and proofs passed; DRC default draw and seeds 1 to 3 cover 152 of 325 windows
 39_final_signoffs,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from a clean build at 7e2bb60 (release 1.0): SIGNOFF PASS with 30 checks and figures of runs 18 30 and 34; releases 1.1 and 2.0 rebuilt byte for byte with own checks and proofs passed and their sign-off runs not repeated
+40_eco_rebuild,2026-12-25,rebuild,,,,,,,make eco-signoff at 7e2bb60 (release 1.1) stopped at its sign-off run; layout and timing models those of run 33; own checks and proofs passed (record of run 39)
+41_lowpower_rebuild,2026-12-25,rebuild,,,,,,,make lowpower-signoff at 7e2bb60 (release 2.0) stopped at its sign-off run; layout and timing models those of run 32; own checks and proofs passed (record of run 39)
+42_make_signoff,2026-12-25,sign-off,127.8,0.0,9.7,0,0,8018,make signoff from an empty build folder at 9d32b43 (release 1.0); SIGNOFF PASS with 30 checks in one sign-off run; own checks proofs and hold trace passed; layout of run 39; 51 min; peak 18.9 GiB summed
+43_eco_signoff,2026-12-25,sign-off,48.7,0.0,9.1,0,0,8038,make eco-signoff from an empty build folder at 9d32b43 (release 1.1); SIGNOFF PASS with 31 checks in one sign-off run; frozen 7/7; own checks and proofs passed; layout of run 40; 147 min with 98 waiting; peak 22.1 GiB summed
+44_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,make lowpower-signoff from an empty build folder at 9d32b43 (release 2.0); SIGNOFF PASS with 30 checks in one sign-off run; own checks and proofs passed; layout of run 41; 137 min with 86 waiting; peak 18.1 GiB summed
+45_spare_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make spare-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 9d32b43 (release 2.1); SIGNOFF PASS with 31 checks and release true in one sign-off run; own checks and proofs passed; layout of run 36; 122 min with 56 waiting; peak 21.9 GiB summed
+46_metal_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make metal-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 9d32b43 (release 2.2); SIGNOFF PASS with 31 checks and release true in one sign-off run; own checks and proofs passed; layout of run 38; 96 min with 21 waiting; peak 22.5 GiB summed
+47_drc_draws,2026-12-25,drc,,,,,0,,DRC seeds 4 7 13 14 15 19 21 30 on release 2.2's layout (run 46's); 0 judged markers; with the default draw and seeds 1 to 3 210 of 325 windows; the g33 window checked by seeds 14 and 19; 8 of the change's 33 windows never checked
