@@ -319,3 +319,9 @@ Noticed
   layout, with the same slacks each time; the cause in the make rules was not looked into.
 * The reset release margin is 39.5 ps in release 1.0, 39.7 ps in release 1.1, 59.4 ps in release 2.1 and
   61.2 ps in release 2.2, and the check passed in each.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME passed at edc505c, the commit of these records, in 14 minutes
+(849 s), alone on the machine.
