@@ -124,9 +124,9 @@ Runs
      - SIGNOFF PASS, 31 checks, release true, nothing not run, in its one sign-off run; own checks and proofs
        passed. Layout byte for byte run 38's. The excerpt is in ``signoff/last_signoff_metal.txt``.
    * - 47
-     - DRC draws on release 2.2's layout, seeds 4, 7, 13, 14, 15, 19, 21 and 30
+     - DRC draws on release 2.2's layout, seeds 4, 7, 13, 14, 15, 19, 21, 30, 46 and 50
      - 9d32b43
-     - 0 judged markers in every draw; 210 of 325 windows covered, the g33 window among them (seeds 14 and 19)
+     - 0 judged markers in every draw; 221 of 325 windows covered, the g33 window among them (seeds 14 and 19)
 
 Results
 ~~~~~~~
@@ -246,9 +246,9 @@ The items of release 2.1 still hold. Release 2.2 adds these:
   simulation of release 2.2.
 * Group g33 has no AOI21 or buffer left, so a later change near that register takes those kinds from another
   group.
-* DRC has covered 210 of the layout's 325 windows in twelve draws, each with 0 judged markers (runs 46 and
-  47). The window of group g33 and the new nets is among them; eight windows on the change's rerouted register
-  outputs are not, seven of them mostly over macros.
+* DRC has covered 221 of the layout's 325 windows in 14 draws, each with 0 judged markers (runs 46 and 47).
+  The window of group g33 and the new nets is among them; six windows on the change's rerouted register
+  outputs are not, each mostly over a macro.
 
 Release 2.1
 -----------

@@ -45,4 +45,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 44_lowpower_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7762,make lowpower-signoff from an empty build folder at 9d32b43 (release 2.0); SIGNOFF PASS with 30 checks in one sign-off run; own checks and proofs passed; layout of run 41; 137 min with 86 waiting; peak 18.1 GiB summed
 45_spare_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make spare-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 9d32b43 (release 2.1); SIGNOFF PASS with 31 checks and release true in one sign-off run; own checks and proofs passed; layout of run 36; 122 min with 56 waiting; peak 21.9 GiB summed
 46_metal_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make metal-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 9d32b43 (release 2.2); SIGNOFF PASS with 31 checks and release true in one sign-off run; own checks and proofs passed; layout of run 38; 96 min with 21 waiting; peak 22.5 GiB summed
-47_drc_draws,2026-12-25,drc,,,,,0,,DRC seeds 4 7 13 14 15 19 21 30 on release 2.2's layout (run 46's); 0 judged markers; with the default draw and seeds 1 to 3 210 of 325 windows; the g33 window checked by seeds 14 and 19; 8 of the change's 33 windows never checked
+47_drc_draws,2026-12-25,drc,,,,,0,,DRC seeds 4 7 13 14 15 19 21 30 46 50 on release 2.2's layout (run 46's); 0 judged markers; with the default draw and seeds 1 to 3 221 of 325 windows; the g33 window checked by seeds 14 and 19; 6 of the change's 33 windows never checked each mostly over a macro
