@@ -106,9 +106,16 @@ foreach inst [$block getInsts] {
 # Each gate goes to its branch end above the centre of its flops, the subband gate onto the spine. The enable
 # flop and the cells between it and the gate sit beside it.
 set gate_places {}
+set region_bounds [dict create pfb [list 0.0 $region_input_end] subband [list $region_input_end $region_subband_end] \
+    transform [list $region_subband_end $region_transform_end] output [list $region_transform_end 1.0]]
 dict for {region prefix} $gates {
     set xs [lmap inst [dict get $gate_flops $region] { lindex [center $inst] 0 }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+
+    # A gate stays 2 um inside its region of the plan, also where the centre of its flops lies across the edge
+    lassign [dict get $region_bounds $region] low high
+    set x [expr {min(max($x, $core_x0 + $low * ($core_x1 - $core_x0) + 2.0),
+        $core_x0 + $high * ($core_x1 - $core_x0) - 2.0)}]
     set y [expr {$region eq "subband" ? $spine_y + 2.0 : $middle_y}]
     lassign [clear_point $x $y] x y
     dict set gate_places $region [list $x $y]

@@ -124,7 +124,19 @@ foreach threshold [list [expr {$vt_swap_margin + 150}] [expr {$vt_swap_margin + 
         }
         set round [dict values $round_cells]
         incr undone $reverted
-        if {$reverted == 0} { error "Vt swap: setup [worst_slack max] ps under the margin and no swap left to undo" }
+
+        # No swap of the round lies on the paths under the margin, yet they fell with it, so the round is undone
+        # whole. Only a fall that outlives that is an error.
+        if {$reverted == 0} {
+            if {[llength $round] == 0} {
+                error "Vt swap: setup [worst_slack max] ps under the margin and no swap left to undo"
+            }
+            foreach entry $round {
+                swap_master [lindex $entry 0] [lindex $entry 1]
+            }
+            incr undone [llength $round]
+            set round {}
+        }
     }
     foreach entry $round { dict set swapped [lindex $entry 0] 1 }
     puts "Vt swap above [format %.0f $threshold] ps: [llength $round] cells kept, $undone undone,\

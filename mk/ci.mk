@@ -4,17 +4,18 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
-# metal-function-check is declared with its rule in mk/metal_source.mk and left off this list, because make takes
+# r23-function-check is declared with its rule in mk/r23_source.mk and left off this list, because make takes
 # a phony target that has no rule as done.
 .PHONY: ci model-check function-check eco-function-check early-check lowpower-place-check lowpower-early-check \
 	lowpower-shift-hold-proof
 
-# CI checks the function of releases 1.0 and 2.2 and places release 2.0 alone, to stay near its 20-minute aim.
-# make eco-signoff runs release 1.1's function checks, and make signoff places, proves and early-checks release
-# 1.0. eco-function-check and early-check stay for use by hand.
-ci: model-check function-check metal-function-check engine-assertions lowpower-place-check \
-		lowpower-shift-hold-proof lowpower-early-check lowpower-equiv-placed
-	@echo "ci: model, function (releases 1.0 and 2.2) and engine assertion checks passed, and on release 2.0's" \
+# CI checks the function of releases 1.0 and 2.3 and places release 2.3 alone, to stay near its 20-minute aim.
+# Releases 1.1 to 2.2 are built and signed off at the commit that the README names, and eco-function-check,
+# early-check and the lowpower targets stay for use by hand.
+ci: model-check function-check r23-function-check r23-taps4 engine-assertions r23-place-check \
+		r23-shift-hold-proof r23-early-check r23-equiv-placed
+	@echo "ci: model, function (releases 1.0 and 2.3, and 2.3's mark runs at TAPS 4) and engine assertion" \
+		"checks passed, and on release 2.3's" \
 		"placed layout the flow, floorplan, shift hold, early and equivalence checks"
 
 model-check:
