@@ -165,13 +165,13 @@ release 1.0's, and the ECO configuration's rebuilt check compares both the LEF a
 just built.
 
 
-Releases 2.1 and 2.2
---------------------
+Releases 2.1 to 2.3
+-------------------
 
-``make spare-handoff`` and ``make metal-handoff`` write the views of releases 2.1 and 2.2 by the rules above,
-each from the final database of its own build. Neither release moves a pin, so each target also stops unless
-its LEF equals the committed ``abstract/dedispersion_slice.lef``. Both add a spare map, and release 2.2 adds the
-list of what its metal change altered. The LEF stays release 1.0's committed file, and the other small views
+``make spare-handoff``, ``make metal-handoff`` and ``make r23-handoff`` write the views of releases 2.1, 2.2 and
+2.3 by the rules above, each from the final database of its own build. None of them moves a pin, so each target
+also stops unless its LEF equals the committed ``abstract/dedispersion_slice.lef``. Each adds a spare map, and
+release 2.2 adds the list of what its metal change altered. The LEF stays release 1.0's committed file, and the other small views
 are committed beside it.
 
 .. list-table::
@@ -190,9 +190,13 @@ are committed beside it.
      - ``make metal-handoff``, ``build/metal/handoff/``
      - ``make metal-abstract``, ``abstract/release_2.2/``
      - the six timing models, ``dedispersion_slice_spare_map.csv`` and ``dedispersion_slice_metal_change.txt``
+   * - 2.3
+     - ``make r23-handoff``, ``build/r23/spare/handoff/``
+     - ``make r23-abstract``, ``abstract/release_2.3/``
+     - the six timing models and ``dedispersion_slice_spare_map.csv``
 
-The rebuilt check of each configuration (``signoff/dedispersion_slice_spare.toml`` and
-``signoff/dedispersion_slice_metal.toml``) compares the committed LEF and every committed file of its release
+The rebuilt check of each configuration (``signoff/dedispersion_slice_spare.toml``,
+``signoff/dedispersion_slice_metal.toml`` and ``signoff/dedispersion_slice_r23.toml``) compares the committed LEF and every committed file of its release
 folder with the views just built.
 
 Spare map
@@ -200,7 +204,8 @@ Spare map
 
 ``scripts/spare_map.py`` writes the map from the final DEF, one row for each spare or tie cell, sorted by group.
 Release 2.1's map has 1,278 rows: 1,136 unused spares and 142 tie cells. In release 2.2's map, six cells of group
-g33 read ``used``.
+g33 read ``used``. Release 2.3 is a new layout with a spare plan of its own, 63 groups, and its map has 1,134 rows:
+1,008 unused spares and 126 tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +214,7 @@ g33 read ``used``.
    * - Column
      - Content
    * - ``group``
-     - ``g01`` to ``g71``
+     - ``g01`` to ``g71`` (``g63`` in release 2.3)
    * - ``region``
      - ``input``, ``subband``, ``transform`` or ``output``, from the cell's position across the core, so a group
        on the edge of a region can name two
@@ -265,14 +270,22 @@ folders that it builds.
      - What it does
    * - ``make ci``
      - the test command that CI runs: the model tests and schedule proof, sign-off's lock, design, bench,
-       coverage and mutant checks of release 1.0 (``rtl/``, ``tb/``) and of release 2.2 (``make
-       metal-function-check``, on the copy with the patches of releases 1.1 and 2.2), the engine assertions,
-       and release 2.0 through global placement with its flow and floorplan checks, the shift hold proof,
-       sign-off's early check and the placed netlist's equivalence with the patched RTL. The rest is left to
-       the whole sign-offs: release 1.0's placement, routing and equivalence to ``make signoff``, whose
-       sign-off also runs the checks of the early one, release 1.1's function checks and layout to ``make
-       eco-signoff``, and the layouts and sign-offs of releases 2.0, 2.1 and 2.2 to ``make lowpower-signoff``,
-       ``make spare-signoff`` and ``make metal-signoff``.
+       coverage and mutant checks of release 1.0 (``rtl/``, ``tb/``) and of release 2.3 (``make
+       r23-function-check``, on the copy with the patches of releases 1.1, 2.2 and 2.3), release 2.3's runs of
+       misaligned marks at TAPS 4 (``make r23-taps4``), the engine assertions, and release 2.3 through global
+       placement with its flow and floorplan checks, the shift hold proof, sign-off's early check and the
+       placed netlist's equivalence with the patched RTL. Release 2.3's layout and sign-off are left to ``make
+       r23-signoff``.
+   * - ``make r23-source``, ``r23-function-check``, ``r23-taps4``, ``r23-mend-check``
+     - release 2.3's patched copy in ``build/r23/src``, its function checks, the runs of misaligned marks at
+       TAPS 4, and the new tests on copies of the RTL with each mend taken back, each of which must fail
+   * - ``make r23``, ``r23-handoff``, ``r23-abstract``, ``r23-checks``, ``r23-equiv``, ``r23-picture``
+     - release 2.3 in ``build/r23/``: release 2.0's flow on its sources (``lowpower/``) and release 2.1's spare
+       stage on that layout (``spare/``), its views and spare map, the own checks of both releases on it,
+       equivalence and ``doc/layout.png``
+   * - ``make r23-signoff``
+     - release 2.3 from a clean build, with ``signoff run`` on ``signoff/dedispersion_slice_r23.toml``
+       (``SIGNOFF_OPTIONS=--release`` makes it the release run), own checks and equivalence
    * - ``make flow``
      - release 1.0, synthesis to GDS in ``build/dedispersion_slice/``
    * - ``make checks``
@@ -321,8 +334,13 @@ folders that it builds.
    * - ``python3 model/make_cases.py``
      - regenerates the test cases in ``tests/cases/`` from the reference model
 
+The whole sign-offs of releases 1.0 to 2.2 ran at commit 9d32b43 (runs 42 to 46), and that is the commit at
+which to run their targets. Release 2.3 builds with release 2.0's and 2.1's targets on folders of its own, but
+uses neither release 1.1's ECO nor release 2.2's metal change, whose scripts stay in the tree outside its build
+and CI.
+
 ``rtl/`` and ``tb/`` hold release 1.0, ``eco/`` the patches of release 1.1 (which releases 2.0 and 2.1 build
-too), ``eco/sync_clear/`` those of release 2.2, ``flow/lowpower_settings.tcl`` release 2.0's own settings,
+too), ``eco/sync_clear/`` those of release 2.2, ``eco/release_2.3/`` those of release 2.3, ``flow/lowpower_settings.tcl`` release 2.0's own settings,
 ``doc/`` the design documents and ``runs/`` the record of layout runs.
 
 Whole sign-offs: time and memory

@@ -609,7 +609,7 @@ Chip integration must take again:
 * the boundary SDC of both modes from the same folder. The budgets are unchanged, but the register named as
   ``-reference_pin`` for the budgets that count from the mean clock arrival can differ from release 2.0's,
 * the spare map, ``abstract/release_2.1/dedispersion_slice_spare_map.csv``, which lists every spare and tie cell
-  with its group, place and use (Hand-off views, Releases 2.1 and 2.2).
+  with its group, place and use (Hand-off views, Releases 2.1 to 2.3).
 
 Release 2.2
 -----------
@@ -651,3 +651,33 @@ The register copies and the chirp table keep their contents, so the chirp table 
 the ring. A CONTROL write that keeps enable at 1 leaves the bit set. STATUS reaches the ring through a
 synchronizer, so a read just after the write's reply may still show the bit set. Up to release 2.1 only the core
 reset clears it.
+
+Release 2.3
+-----------
+
+Release 2.3 is a new layout of release 2.2's function, laid out by release 2.0's flow from synthesis on and given
+63 groups of spare cells by release 2.1's spare stage (1,008 spares and 126 tie cells). Release 2.2's clear of
+STATUS.sync_error is part of its RTL, so no metal change is carried over. It mends two faults of release 2.2
+against the interface specification:
+
+* A run of misaligned sync marks close together could overflow the sample FIFO at the nominal rate, because each
+  restart stopped the FIFO reads for about 13 core cycles. The filter's input stage now restarts its search in
+  one cycle, so restarts at any spacing lose no sample at any rate up to 1% above a quarter of clk_core (Stream
+  alignment).
+* A core reset could change the ring crossing's chirp answer while the ring side took it, so a chirp read met by
+  the reset could come back with mixed data bits. The answer now has no reset, and each side of the sample FIFO
+  returns its pointer to 0 only once the other side is held (Requests that meet, Chirp read and a core reset).
+
+Pins, pin order and outline are release 1.0's, and the LEF abstract equals release 1.0's file (``make
+r23-handoff`` compares them). The boundary constraints name two more synchronizers of the sample FIFO.
+
+Chip integration must take again:
+
+* the GDS, the netlists and the SPEF, which ``make r23-handoff`` writes into ``build/r23/spare/handoff/``,
+* the timing models of both modes at SS, TT and FF, ``abstract/release_2.3/dedispersion_slice_MODE_CORNER.lib``,
+  because every internal path changed,
+* the boundary SDC of both modes from the same folder,
+* the spare map, ``abstract/release_2.3/dedispersion_slice_spare_map.csv``, whose groups (``g01`` to ``g63``)
+  and places are this layout's own.
+
+The register map and the behaviour that firmware sees are release 2.2's.

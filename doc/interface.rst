@@ -9,6 +9,7 @@ seen at the ports and in the register map, and it is the base for the testbench.
 This is release 1.1, which adds a per-subband output mask in CONTROL. Release 1.0 has no mask: its CONTROL bits
 15:8 read 0, and every burst leaves. Release 2.0 has the function of release 1.1. Release 2.2 also clears
 STATUS.sync_error where the stream starts (Clearing STATUS.sync_error), and everything else is as in release 1.1.
+Release 2.3 has the function of release 2.2.
 
 Ports
 -----
@@ -132,7 +133,7 @@ Sample input
 
 A sample is taken on every rising edge of ``clk_smp`` with ``smp_valid`` high. ``clk_smp`` must not run
 faster than 1% above a quarter of ``clk_core``. At the nominal 256 MHz the slice has about 12% of rate margin
-in the filter and 17% in the transform engine.
+in the filter for TAPS 7 to 12, and 17% in the transform engine.
 
 Stream alignment
 ~~~~~~~~~~~~~~~~
@@ -199,7 +200,8 @@ Each subband is processed in frames of 256 samples that overlap by 64. Frame f o
     v[n] = x_s[192f + 20s - 32 - D + n],  n = 0..255,
 
 where D (0 to 63) is the subband's integer delay, taken from the register copy when the frame starts. Frame
-starts of successive subbands are 20 subband samples apart, so the engine never queues a subband behind the
+(f, s) starts 659 core cycles before its first beat is on the port, takes DELAY and STEP then, and reads its
+chirp phases from 258 to 384 cycles after its start. Frame starts of successive subbands are 20 subband samples apart, so the engine never queues a subband behind the
 seven others. The frame's output samples are the circular-convolution results n = 32 to 223, which are the
 samples of a linear convolution with any response reaching 32 samples to either side of zero. They carry the
 time indices 192f + 20s + o, o = n - 32 = 0..191.
@@ -260,8 +262,9 @@ samples n = 32 + 4b + j of the frame in lane j, so ``out_offset`` = 4b and the t
 
 Bursts come in the order (f, 0), (f, 1), ..., (f, 7), (f + 1, 0), one every 640 core cycles within a frame
 set at the nominal sample rate. Between bursts ``out_valid`` is low and the other east outputs keep the
-values of the last beat that left. Every restart of the data path sets them to 0, and they stay 0 until the
-next burst. The data path restarts after a core, sample or ring reset, while CONTROL.enable is 0, and at a
+values of the last beat that left. Every restart of the data path sets them to 0, within 3 core cycles after
+the core copy of CONTROL.enable falls, or 13 after the clk_smp edge that takes a misaligned sync sample at the
+nominal rate, and they stay 0 until the next burst. The data path restarts after a core, sample or ring reset, while CONTROL.enable is 0, and at a
 misaligned sync or a gap mark.
 
 Masked subbands
@@ -284,7 +287,8 @@ Latency
 
 The latency of an output sample with time index t in subband s is counted in clk_core cycles from the rising
 edge of ``clk_smp`` that takes input sample 8(t - D) + 7 to the rising edge of ``clk_core`` after which the beat
-that carries the sample is on the east port, less 32·D. It is given for each subband and output offset o =
+that carries the sample is on the east port, less 32·D. It is the number of clk_core rising edges after that
+clk_smp edge, up to and including the one after which the beat is on the port. It is given for each subband and output offset o =
 out_offset + j (lane j), and at a given setting it is the same in every frame, apart from one core cycle of
 uncertainty in the sample FIFO crossing.
 
@@ -294,7 +298,8 @@ leave in 48 consecutive beats. At the nominal sample rate a subband sample takes
     latency(s, o) = latency(s, 0) - 32·o + floor(o / 4),
 
 which is 127 cycles less from one beat to the next. At the nominal rate latency(s, 0) is 7,879 cycles in every
-subband, so offset 4 has 7,752 and offset 191 has 1,814. The largest latency, that of offset 0, is at most
+subband for TAPS 7 to 12, and 4·(7 − TAPS) cycles less below that (7,867 at TAPS 4). For TAPS 7 to 12, offset 4
+has 7,752 and offset 191 has 1,814. The largest latency, that of offset 0, is at most
 12,000 cycles. The testbench reports the largest value over a run as ``FIGURE latency_cycles N``, and the
 largest spacing between the first beats of bursts of consecutive subbands of one frame set as ``FIGURE
 frame_cycles N``.
@@ -303,7 +308,8 @@ Register ring
 -------------
 
 The ring is a byte-wide daisy chain on ``clk_ring``. Every byte that enters on ``ring_in_*`` leaves on
-``ring_out_*`` exactly 12 clk_ring cycles later, changed or not. A message is seven bytes on consecutive
+``ring_out_*`` exactly 12 clk_ring cycles later, changed or not. A byte taken on a clk_ring edge is on
+``ring_out_*`` after the 11th edge that follows, so the next slice takes it 12 edges after this one. A message is seven bytes on consecutive
 cycles with valid high, and messages may follow each other without a gap. A cycle with valid low ends any
 partial message, and a partial message is forwarded unchanged and has no effect.
 
@@ -322,7 +328,7 @@ partial message, and a partial message is forwarded unchanged and has no effect.
 
 A request with a hop count of zero is for this slice. The slice carries it out and forwards the message with
 the kind changed to write done or read data, the error bit set if it was not carried out, and for a read the
-data bytes replaced by the register's value. A request with a non-zero hop count is forwarded with the count
+data bytes replaced by the register's value. A read that fails returns 0 in its data bytes. A request with a non-zero hop count is forwarded with the count
 decreased by one. Done and data messages are forwarded unchanged.
 
 A write takes effect when its last byte has been received, and a read returns the value left by all earlier
@@ -376,7 +382,8 @@ cycles and ends long before map_valid is set.
 
 CONTROL, DELAY and STEP are owned by the ring side. The core works from copies, which the ring side updates
 after each write and sends again in full after either the core or the ring reset ends, before map_valid is
-set. A new DELAY or STEP takes effect at the next frame of that subband, and a write in mid-frame never changes
+set. A write's copy reaches the core at most 5 clk_ring cycles after its last byte. A write that ends while the
+core is in reset reaches it with the resend instead. A new DELAY or STEP takes effect at the next frame of that subband, and a write in mid-frame never changes
 the frame in progress. CONTROL.enable takes effect at once. When it falls, the stream stops at once and
 restarts when it is set again. A read of CONTROL returns enable and mask, and a write sets both. The mask
 reaches the core in the same copy word as enable and takes effect per burst.
@@ -408,7 +415,8 @@ Requests that meet
    * - Sample FIFO empty
      - The filter waits. No output is affected at a rate up to 1% above a quarter of clk_core.
    * - Chirp read and a core reset
-     - A read whose message starts from 10 clk_ring cycles before ``rst_core_n`` falls to 4 cycles after it
+     - A read whose message starts from 10 clk_ring cycles before ``rst_core_n`` falls to 4 cycles after it,
+       counted from the last clk_ring edge at or before the fall to the edge that takes the message's header,
        returns the phase held before the reset, or fails with the error bit, or returns 0 with the error bit
        clear. The last happens when the reset stops the access in the crossing before the phase returns, and
        0 is the table's value after the reset. Chirp requests that start 5 or more cycles after the fall fail
@@ -418,9 +426,16 @@ Requests that meet
    * - Mask write whose core copy lands in the cycle of a burst's first beat
      - The burst is either dropped whole or sent whole. Which one is free, because the time from the ring to
        the core copy is not fixed in core cycles.
-   * - CONTROL write while map_valid is 0 (during the resend after a reset)
+   * - CONTROL write while map_valid is 0 (during the resend after a core reset)
      - The write is accepted, since ring requests go ahead of the resend, and its value is in the core copy
        before map_valid is set.
+   * - CONTROL write during the resend after a ring reset
+     - The core copy ends with the written value. If the resend's CONTROL word was sent before the write, the
+       stream stops when that word lands and restarts with the written value.
+   * - Chirp write and a ring reset
+     - A chirp write whose last byte is taken on the last clk_ring edge before ``rst_ring_n`` falls may be lost.
+       One taken on an earlier edge takes effect. A reply that has not left whole when the node enters reset is
+       lost.
    * - A start of the stream and a sync error (release 2.2)
      - They never meet. The start clears STATUS.sync_error, and a sync error can't be detected in the core cycle
        of a start (Clearing STATUS.sync_error).
@@ -467,11 +482,12 @@ running. Each takes effect alone as follows.
    * - ``rst_core_n``
      - Clears the core and the chirp table. The register copies, the mask included, return to 0 and map_valid
        and sync_error are cleared. The sample FIFO is emptied and refuses samples until the core is out of
-       reset. Ring requests to the chirp table fail with the error bit from 5 clk_ring cycles after the pin
-       falls until map_valid is set again. After release, the ring side sends the whole map again, and the
-       stream is searched for once map_valid and CONTROL.enable are set. The map is 18 words through the crossing, each at least two
-       clk_ring cycles, so map_valid returns no sooner than 36 clk_ring cycles after the pin rises (about 55
-       with no other ring traffic). The ring side keeps CONTROL, and the resend restores enable and mask
+       reset. Refused samples do not set STATUS.overflow. Ring requests to the chirp table fail with the error
+       bit from 5 clk_ring cycles after the pin falls until map_valid is set again. After release, the ring
+       side sends the whole map again, and the stream is searched for once map_valid and CONTROL.enable are
+       set. The map is 18 words through the crossing, each at least two clk_ring cycles, so map_valid returns
+       no sooner than 36 clk_ring cycles after the pin rises, and no later than 57 cycles with no other ring
+       traffic, each ring request to this slice in that time adding at most 3. The ring side keeps CONTROL, and the resend restores enable and mask
        together. No burst leaves before that, because the data path restarts, and once the stream is found
        again the masked subbands stay dropped.
    * - ``rst_smp_n``
@@ -485,6 +501,8 @@ running. Each takes effect alone as follows.
    * - ``rst_ring_n``
      - Clears the ring node and returns CONTROL (enable and mask), DELAY and STEP to 0. Bytes that enter during
        the reset are lost, and ``ring_out_valid`` is low until bytes that entered after it reach the output.
+       After the pin falls, ``ring_out_*`` still carries the bytes in flight after the first two clk_ring edges,
+       and ``ring_out_valid`` is low after the third.
        After release the map's reset values are sent to the core copies. Until the resend's CONTROL word
        reaches the core, the core keeps its old enable and mask, so a masked subband stays dropped. When the
        word lands, enable 0 stops the stream and the east outputs go to 0 as at any restart. After CONTROL is

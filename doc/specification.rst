@@ -76,8 +76,9 @@ Units
      - data-path restart, frame starts, gate enables
 
 The history macro gives one word of two samples per cycle, so 7 taps of a branch (28 reads per 32-cycle
-vector) come from it, and the newest TAPS - 7 taps are held in registers with their own multipliers. The filter
-is then busy 28 of every 32 cycles at the nominal rate, whatever TAPS is.
+vector) come from it, and for TAPS above 7 the newest TAPS - 7 taps are held in registers with their own
+multipliers. Below TAPS 7 the macro serves all TAPS taps. The filter is then busy 28 of every 32 cycles at the
+nominal rate for TAPS 7 to 12, and 4·TAPS cycles below that.
 
 Size
 ~~~~
@@ -359,13 +360,19 @@ Each reset pin goes through a two-flop synchronizer in its domain, and all flops
 output because the ASAP7 scan flops have no asynchronous reset. The pin reaches the first flop before the clock
 tree does (by 39 ps or more at every corner of the run 14 layout, ``make reset-release``), so a pin that rises before a clock edge is
 always taken by that edge, and the domain is out of reset for the third edge. Each crossing sees the other side's
-reset through a synchronizer, and its logic on each side is held in reset while either side is. The 80 ns minimum
+reset through a synchronizer, and its logic on each side is held in reset while either side is. From release 2.3
+no reset changes a word or pointer while the other side may sample it. A sample FIFO side returns its Gray pointer
+to 0 only once the other side's hold has come back to it through a synchronizer, and the ring crossing's chirp
+answer has no reset. It is cleared when the next chirp access starts, after the ring side has taken it. The 80 ns minimum
 is eight clk_ring cycles, enough for the slowest synchronizer to see the pulse, for the two-stage reset
 synchronizers of every domain, and for the core's enable flops and two gated edges.
 
 The scheduler holds the core data path in reset (dp_reset) for at least 8 cycles after the core reset, while
 the sample side is in reset, while CONTROL.enable or map_valid is low, and after a restart request from the
-filter's input stage (gap mark or misaligned sync). All four gates are on while dp_reset is high.
+filter's input stage (gap mark or misaligned sync). All four gates are on while dp_reset is high. From release 2.3
+the input stage itself is held only by the first three (search_reset). It restarts its own search in the cycle
+after a gap mark or misaligned sync and goes on reading the sample FIFO through dp_reset, so misaligned marks at
+any spacing cost one cycle each. The first vector of a new stream waits for dp_reset to end.
 
 Unit boundaries
 ---------------
@@ -398,6 +405,9 @@ share edges, so these are ordinary synchronous paths.
    * - ``dp_reset``
      - u_scheduler, data path
      - data-path reset
+   * - ``search_reset``
+     - u_scheduler, u_pfb
+     - reset of the filter's input stage (release 2.3)
    * - ``restart_request``, ``sync_error_pulse``, ``locked``
      - u_pfb, u_scheduler
      - restart on a gap mark or misaligned sync, its status pulse, and lock
