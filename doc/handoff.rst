@@ -272,7 +272,8 @@ folders that it builds.
      - the test command that CI runs: the model tests and schedule proof, sign-off's lock, design, bench,
        coverage and mutant checks of release 1.0 (``rtl/``, ``tb/``) and of release 2.3 (``make
        r23-function-check``, on the copy with the patches of releases 1.1, 2.2 and 2.3), release 2.3's runs of
-       misaligned marks at TAPS 4 (``make r23-taps4``), the engine assertions, and release 2.3 through global
+       misaligned marks at TAPS 4 (``make r23-taps4``) and mend checks (``make r23-mend-check``), the engine
+       assertions, and release 2.3 through global
        placement with its flow and floorplan checks, the shift hold proof, sign-off's early check and the
        placed netlist's equivalence with the patched RTL. Release 2.3's layout and sign-off are left to ``make
        r23-signoff``.

@@ -12,10 +12,10 @@ SIGNOFF_JOBS ?= 8
 # CI checks the function of releases 1.0 and 2.3 and places release 2.3 alone, to stay near its 20-minute aim.
 # Releases 1.1 to 2.2 are built and signed off at the commit that the README names, and eco-function-check,
 # early-check and the lowpower targets stay for use by hand.
-ci: model-check function-check r23-function-check r23-taps4 engine-assertions r23-place-check \
+ci: model-check function-check r23-function-check r23-taps4 r23-mend-check engine-assertions r23-place-check \
 		r23-shift-hold-proof r23-early-check r23-equiv-placed
-	@echo "ci: model, function (releases 1.0 and 2.3, and 2.3's mark runs at TAPS 4) and engine assertion" \
-		"checks passed, and on release 2.3's" \
+	@echo "ci: model, function (releases 1.0 and 2.3, and 2.3's mark runs at TAPS 4 and mend checks) and" \
+		"engine assertion checks passed, and on release 2.3's" \
 		"placed layout the flow, floorplan, shift hold, early and equivalence checks"
 
 model-check:

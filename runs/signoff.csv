@@ -63,20 +63,20 @@ dedispersion_slice-metal,timed_endpoints,39058
 dedispersion_slice-metal,wire_length_um,312527
 dedispersion_slice-r23,bench_frame_cycles,640
 dedispersion_slice-r23,bench_latency_cycles,7879
-dedispersion_slice-r23,cell_area_um2,7827.62
+dedispersion_slice-r23,cell_area_um2,7874.57
 dedispersion_slice-r23,core_area_um2,30051.7
 dedispersion_slice-r23,die_area_um2,31659
 dedispersion_slice-r23,excepted_endpoints,264
 dedispersion_slice-r23,exceptions,29
-dedispersion_slice-r23,hold_slack_ns,0.008826
-dedispersion_slice-r23,logic_power_mw,15.0638
+dedispersion_slice-r23,hold_slack_ns,0.008184
+dedispersion_slice-r23,logic_power_mw,15.1893
 dedispersion_slice-r23,max_delays_ns,14.8828
 dedispersion_slice-r23,period_ns,0.976562
-dedispersion_slice-r23,power_mw,78.0749
-dedispersion_slice-r23,setup_slack_ns,0.045776
+dedispersion_slice-r23,power_mw,78.2007
+dedispersion_slice-r23,setup_slack_ns,0.046259
 dedispersion_slice-r23,synth_cells,45752
 dedispersion_slice-r23,timed_endpoints,39100
-dedispersion_slice-r23,wire_length_um,302698
+dedispersion_slice-r23,wire_length_um,303026
 dedispersion_slice-spare,bench_frame_cycles,640
 dedispersion_slice-spare,bench_latency_cycles,7879
 dedispersion_slice-spare,cell_area_um2,7866.16
