@@ -204,8 +204,8 @@ Spare map
 
 ``scripts/spare_map.py`` writes the map from the final DEF, one row for each spare or tie cell, sorted by group.
 Release 2.1's map has 1,278 rows: 1,136 unused spares and 142 tie cells. In release 2.2's map, six cells of group
-g33 read ``used``. Release 2.3 is a new layout with a spare plan of its own, 63 groups, and its map has 1,134 rows:
-1,008 unused spares and 126 tie cells.
+g33 read ``used``. Release 2.3 is a new layout with a spare plan of its own, 62 groups, and its map has 1,116 rows:
+992 unused spares and 124 tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ g33 read ``used``. Release 2.3 is a new layout with a spare plan of its own, 63 
    * - Column
      - Content
    * - ``group``
-     - ``g01`` to ``g71`` (``g63`` in release 2.3)
+     - ``g01`` to ``g71`` (``g62`` in release 2.3)
    * - ``region``
      - ``input``, ``subband``, ``transform`` or ``output``, from the cell's position across the core, so a group
        on the edge of a region can name two

@@ -656,7 +656,7 @@ Release 2.3
 -----------
 
 Release 2.3 is a new layout of release 2.2's function, laid out by release 2.0's flow from synthesis on and given
-63 groups of spare cells by release 2.1's spare stage (1,008 spares and 126 tie cells). Release 2.2's clear of
+62 groups of spare cells by release 2.1's spare stage (992 spares and 124 tie cells). Release 2.2's clear of
 STATUS.sync_error is part of its RTL, so no metal change is carried over. It mends two faults of release 2.2
 against the interface specification:
 
@@ -677,7 +677,7 @@ Chip integration must take again:
 * the timing models of both modes at SS, TT and FF, ``abstract/release_2.3/dedispersion_slice_MODE_CORNER.lib``,
   because every internal path changed,
 * the boundary SDC of both modes from the same folder,
-* the spare map, ``abstract/release_2.3/dedispersion_slice_spare_map.csv``, whose groups (``g01`` to ``g63``)
+* the spare map, ``abstract/release_2.3/dedispersion_slice_spare_map.csv``, whose groups (``g01`` to ``g62``)
   and places are this layout's own.
 
 The register map and the behaviour that firmware sees are release 2.2's.

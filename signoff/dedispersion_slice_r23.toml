@@ -97,12 +97,12 @@ max = 16.146
 figure = "power_mw"
 max = 80.946
 
-# The spare stage routes one net from each tie cell of its groups and nothing else. The count is this layout's
-# spare plan (make r23, spare_plan.txt), read before its spare route: 63 groups, so 126 tie nets.
+# The spare stage routes one net from each tie cell of its groups and nothing else. The count is the spare plan of
+# the layout with the macro clock aim of 47 ps (make r23, spare_plan.txt): 62 groups, so 124 tie nets.
 [[goal]]
 figure = "nets_rerouted"
-min = 126
-max = 126
+min = 124
+max = 124
 
 # Hand-off abstract of release 2.3: the LEF is release 1.0's, the timing models and spare map its own
 
