@@ -171,8 +171,8 @@ Releases 2.1 to 2.3
 ``make spare-handoff``, ``make metal-handoff`` and ``make r23-handoff`` write the views of releases 2.1, 2.2 and
 2.3 by the rules above, each from the final database of its own build. None of them moves a pin, so each target
 also stops unless its LEF equals the committed ``abstract/dedispersion_slice.lef``. Each adds a spare map, and
-release 2.2 adds the list of what its metal change altered. The LEF stays release 1.0's committed file, and the other small views
-are committed beside it.
+release 2.2 adds the list of what its metal change altered. The LEF stays release 1.0's committed file, and the
+other small views are committed beside it.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +196,8 @@ are committed beside it.
      - the six timing models and ``dedispersion_slice_spare_map.csv``
 
 The rebuilt check of each configuration (``signoff/dedispersion_slice_spare.toml``,
-``signoff/dedispersion_slice_metal.toml`` and ``signoff/dedispersion_slice_r23.toml``) compares the committed LEF and every committed file of its release
-folder with the views just built.
+``signoff/dedispersion_slice_metal.toml`` and ``signoff/dedispersion_slice_r23.toml``) compares the committed LEF
+and every committed file of its release folder with the views just built.
 
 Spare map
 ~~~~~~~~~
@@ -340,17 +340,19 @@ which to run their targets. Release 2.3 builds with release 2.0's and 2.1's targ
 uses neither release 1.1's ECO nor release 2.2's metal change, whose scripts stay in the tree outside its build
 and CI.
 
-``rtl/`` and ``tb/`` hold release 1.0, ``eco/`` the patches of release 1.1 (which releases 2.0 and 2.1 build
-too), ``eco/sync_clear/`` those of release 2.2, ``eco/release_2.3/`` those of release 2.3, ``flow/lowpower_settings.tcl`` release 2.0's own settings,
-``doc/`` the design documents and ``runs/`` the record of layout runs.
+``rtl/`` and ``tb/`` hold release 1.0, ``eco/`` the patches of release 1.1 (which releases 2.0 and 2.1 build too),
+``eco/sync_clear/`` those of release 2.2, ``eco/release_2.3/`` those of release 2.3,
+``flow/lowpower_settings.tcl`` release 2.0's own settings, ``doc/`` the design documents and ``runs/`` the record
+of layout runs.
 
 Whole sign-offs: time and memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each release's whole sign-off target, run from an empty build folder at commit 9d32b43 with 8 threads and
-``-j 8`` (runs 42 to 46). The time without the wait is the target's wall time less the time it waited for
-another release's sign-off run to end. Peak memory is the largest sum of the resident sizes of its processes
-(an upper bound) and the largest single process; the sign-off run sets both.
+Each release's whole sign-off target, run from an empty build folder with 8 threads and ``-j 8``, releases 1.0
+to 2.2 at commit 9d32b43 (runs 42 to 46) and release 2.3 at 4f89d84 (run 54), which had the machine to itself.
+The time without the wait is the target's wall time less the time it waited for another release's sign-off run
+to end. Peak memory is the largest sum of the resident sizes of its processes (an upper bound) and the largest
+single process; the sign-off run sets both.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +388,11 @@ another release's sign-off run to end. Peak memory is the largest sum of the res
      - 41 min
      - 75 min
      - 22.5, 8.7 GiB
+   * - ``make r23-signoff SIGNOFF_OPTIONS=--release`` (release 2.3, run 54 at 4f89d84)
+     - 8.5 min
+     - 24 min
+     - 39 min
+     - 21.4, 10.7 GiB
 
 Two sign-off runs side by side would reach about 45 GiB at these summed peaks, close to the machine's 48 GiB;
 that was not tried. The builds of other releases ran beside one sign-off run without trouble.

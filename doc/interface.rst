@@ -199,12 +199,12 @@ Each subband is processed in frames of 256 samples that overlap by 64. Frame f o
 
     v[n] = x_s[192f + 20s - 32 - D + n],  n = 0..255,
 
-where D (0 to 63) is the subband's integer delay, taken from the register copy when the frame starts. Frame
-(f, s) starts 659 core cycles before its first beat is on the port, takes DELAY and STEP then, and reads its
-chirp phases from 258 to 384 cycles after its start. Frame starts of successive subbands are 20 subband samples apart, so the engine never queues a subband behind the
-seven others. The frame's output samples are the circular-convolution results n = 32 to 223, which are the
-samples of a linear convolution with any response reaching 32 samples to either side of zero. They carry the
-time indices 192f + 20s + o, o = n - 32 = 0..191.
+where D (0 to 63) is the subband's integer delay, taken from the register copy when the frame starts. Frame (f, s)
+starts 659 core cycles before its first beat is on the port, takes DELAY and STEP then, and reads its chirp phases
+from 258 to 384 cycles after its start. Frame starts of successive subbands are 20 subband samples apart, so the
+engine never queues a subband behind the seven others. The frame's output samples are the circular-convolution
+results n = 32 to 223, which are the samples of a linear convolution with any response reaching 32 samples to
+either side of zero. They carry the time indices 192f + 20s + o, o = n - 32 = 0..191.
 
 Forward transform
 ~~~~~~~~~~~~~~~~~
@@ -260,12 +260,12 @@ samples n = 32 + 4b + j of the frame in lane j, so ``out_offset`` = 4b and the t
 
     t = 192·out_frame + 20·out_subband + out_offset + j.
 
-Bursts come in the order (f, 0), (f, 1), ..., (f, 7), (f + 1, 0), one every 640 core cycles within a frame
-set at the nominal sample rate. Between bursts ``out_valid`` is low and the other east outputs keep the
-values of the last beat that left. Every restart of the data path sets them to 0, within 3 core cycles after
-the core copy of CONTROL.enable falls, or 13 after the clk_smp edge that takes a misaligned sync sample at the
-nominal rate, and they stay 0 until the next burst. The data path restarts after a core, sample or ring reset, while CONTROL.enable is 0, and at a
-misaligned sync or a gap mark.
+Bursts come in the order (f, 0), (f, 1), ..., (f, 7), (f + 1, 0), one every 640 core cycles within a frame set at
+the nominal sample rate. Between bursts ``out_valid`` is low and the other east outputs keep the values of the
+last beat that left. Every restart of the data path sets them to 0, within 3 core cycles after the core copy of
+CONTROL.enable falls, or 13 after the clk_smp edge that takes a misaligned sync sample at the nominal rate, and
+they stay 0 until the next burst. The data path restarts after a core, sample or ring reset, while CONTROL.enable
+is 0, and at a misaligned sync or a gap mark.
 
 Masked subbands
 ~~~~~~~~~~~~~~~
@@ -285,12 +285,12 @@ dropped. Dropped bursts have no beats on the port and take no part in the latenc
 Latency
 ~~~~~~~
 
-The latency of an output sample with time index t in subband s is counted in clk_core cycles from the rising
-edge of ``clk_smp`` that takes input sample 8(t - D) + 7 to the rising edge of ``clk_core`` after which the beat
-that carries the sample is on the east port, less 32·D. It is the number of clk_core rising edges after that
-clk_smp edge, up to and including the one after which the beat is on the port. It is given for each subband and output offset o =
-out_offset + j (lane j), and at a given setting it is the same in every frame, apart from one core cycle of
-uncertainty in the sample FIFO crossing.
+The latency of an output sample with time index t in subband s is counted in clk_core cycles from the rising edge
+of ``clk_smp`` that takes input sample 8(t - D) + 7 to the rising edge of ``clk_core`` after which the beat that
+carries the sample is on the east port, less 32·D. It is the number of clk_core rising edges after that clk_smp
+edge, up to and including the one after which the beat is on the port. It is given for each subband and output
+offset o = out_offset + j (lane j), and at a given setting it is the same in every frame, apart from one core
+cycle of uncertainty in the sample FIFO crossing.
 
 The latency falls through each burst, because a frame's 192 samples arrive over 192 subband sample periods and
 leave in 48 consecutive beats. At the nominal sample rate a subband sample takes 32 core cycles, so
@@ -309,9 +309,9 @@ Register ring
 
 The ring is a byte-wide daisy chain on ``clk_ring``. Every byte that enters on ``ring_in_*`` leaves on
 ``ring_out_*`` exactly 12 clk_ring cycles later, changed or not. A byte taken on a clk_ring edge is on
-``ring_out_*`` after the 11th edge that follows, so the next slice takes it 12 edges after this one. A message is seven bytes on consecutive
-cycles with valid high, and messages may follow each other without a gap. A cycle with valid low ends any
-partial message, and a partial message is forwarded unchanged and has no effect.
+``ring_out_*`` after the 11th edge that follows, so the next slice takes it 12 edges after this one. A message is
+seven bytes on consecutive cycles with valid high, and messages may follow each other without a gap. A cycle with
+valid low ends any partial message, and a partial message is forwarded unchanged and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +326,10 @@ partial message, and a partial message is forwarded unchanged and has no effect.
    * - 3 to 6
      - data, most significant byte first
 
-A request with a hop count of zero is for this slice. The slice carries it out and forwards the message with
-the kind changed to write done or read data, the error bit set if it was not carried out, and for a read the
-data bytes replaced by the register's value. A read that fails returns 0 in its data bytes. A request with a non-zero hop count is forwarded with the count
-decreased by one. Done and data messages are forwarded unchanged.
+A request with a hop count of zero is for this slice. The slice carries it out and forwards the message with the
+kind changed to write done or read data, the error bit set if it was not carried out, and for a read the data
+bytes replaced by the register's value. A read that fails returns 0 in its data bytes. A request with a non-zero
+hop count is forwarded with the count decreased by one. Done and data messages are forwarded unchanged.
 
 A write takes effect when its last byte has been received, and a read returns the value left by all earlier
 messages. A read of a chirp phase after a write to it returns the new phase.
@@ -380,13 +380,13 @@ request while map_valid is 0 (during and after a core reset, until the map has b
 and come back with the error bit set. The core reset clears the whole chirp table to 0, which takes 256 core
 cycles and ends long before map_valid is set.
 
-CONTROL, DELAY and STEP are owned by the ring side. The core works from copies, which the ring side updates
-after each write and sends again in full after either the core or the ring reset ends, before map_valid is
-set. A write's copy reaches the core at most 5 clk_ring cycles after its last byte. A write that ends while the
-core is in reset reaches it with the resend instead. A new DELAY or STEP takes effect at the next frame of that subband, and a write in mid-frame never changes
-the frame in progress. CONTROL.enable takes effect at once. When it falls, the stream stops at once and
-restarts when it is set again. A read of CONTROL returns enable and mask, and a write sets both. The mask
-reaches the core in the same copy word as enable and takes effect per burst.
+CONTROL, DELAY and STEP are owned by the ring side. The core works from copies, which the ring side updates after
+each write and sends again in full after either the core or the ring reset ends, before map_valid is set. A
+write's copy reaches the core at most 5 clk_ring cycles after its last byte. A write that ends while the core is
+in reset reaches it with the resend instead. A new DELAY or STEP takes effect at the next frame of that subband,
+and a write in mid-frame never changes the frame in progress. CONTROL.enable takes effect at once. When it falls,
+the stream stops at once and restarts when it is set again. A read of CONTROL returns enable and mask, and a write
+sets both. The mask reaches the core in the same copy word as enable and takes effect per burst.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -481,15 +481,15 @@ running. Each takes effect alone as follows.
      - Effect
    * - ``rst_core_n``
      - Clears the core and the chirp table. The register copies, the mask included, return to 0 and map_valid
-       and sync_error are cleared. The sample FIFO is emptied and refuses samples until the core is out of
-       reset. Refused samples do not set STATUS.overflow. Ring requests to the chirp table fail with the error
-       bit from 5 clk_ring cycles after the pin falls until map_valid is set again. After release, the ring
-       side sends the whole map again, and the stream is searched for once map_valid and CONTROL.enable are
-       set. The map is 18 words through the crossing, each at least two clk_ring cycles, so map_valid returns
-       no sooner than 36 clk_ring cycles after the pin rises, and no later than 57 cycles with no other ring
-       traffic, each ring request to this slice in that time adding at most 3. The ring side keeps CONTROL, and the resend restores enable and mask
-       together. No burst leaves before that, because the data path restarts, and once the stream is found
-       again the masked subbands stay dropped.
+       and sync_error are cleared. The sample FIFO is emptied and refuses samples until the core is out of reset.
+       Refused samples do not set STATUS.overflow. Ring requests to the chirp table fail with the error bit from 5
+       clk_ring cycles after the pin falls until map_valid is set again. After release, the ring side sends the
+       whole map again, and the stream is searched for once map_valid and CONTROL.enable are set. The map is 18
+       words through the crossing, each at least two clk_ring cycles, so map_valid returns no sooner than 36
+       clk_ring cycles after the pin rises, and no later than 57 cycles with no other ring traffic, each ring
+       request to this slice in that time adding at most 3. The ring side keeps CONTROL, and the resend restores
+       enable and mask together. No burst leaves before that, because the data path restarts, and once the stream
+       is found again the masked subbands stay dropped.
    * - ``rst_smp_n``
      - Clears the sample side and STATUS.overflow, empties the sample FIFO and restarts the stream, which sets
        the east outputs to 0. The register copies, the chirp table and the register map keep their state, so

@@ -6,6 +6,146 @@ release run of the sign-off command (``signoff run ... --release``) that ends in
 below gives the runs that built and signed it off, its figures, what it closed and what it left open. Every
 figure names the run that made it, and the newest release comes first.
 
+Release 2.3
+-----------
+
+Release 2.3 has release 2.2's function and meets two rules of the interface specification where release 2.2
+did not. Misaligned sync marks at any spacing no longer overflow the sample FIFO, because the filter's input
+stage restarts its search in one cycle and goes on reading the FIFO through the data-path reset (Stream
+alignment, and Requests that meet, Sample FIFO empty). A chirp read met by a core reset returns one of the three
+outcomes of its table, because no reset changes the crossing's chirp answer or a FIFO pointer while the other
+side may sample it (Requests that meet, Chirp read and a core reset). The RTL and bench changes are a third pair
+of patches in ``eco/release_2.3/`` on top of release 2.2's, applied by ``make r23-source``.
+
+Release 2.3 is a new layout, made by release 2.0's flow from synthesis on and given 62 groups of spares by
+release 2.1's spare stage, in ``build/r23`` (``make r23``). Release 2.2's clear of STATUS.sync_error is in its
+RTL, so it needs none of the metal change's scripts. Two flow settings changed for it: a Vt recovery round
+whose swaps are on none of the failing paths is undone whole, and each regional gate stays inside its region. The
+macro clock aim went from 60 to 47 ps. The sign-off configuration is ``signoff/dedispersion_slice_r23.toml``,
+with release 2.0's power goals, 124 tie nets and a [frozen] table against the layout before the spare stage.
+The records are in ``runs/48_release_2_3.rst``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 18 40
+
+   * - Run
+     - Command
+     - Commit
+     - Verdict
+   * - 48 to 52
+     - development: ``make r23``, sign-off runs with and without ``--record``, own checks and proofs, and two
+       ``make r23-signoff`` runs that were stopped
+     - working tree to 26994ae
+     - see the run record; run 51's layout is the released one
+   * - 53
+     - ``make r23-signoff SIGNOFF_OPTIONS=--release`` from an empty build folder
+     - 35ddf5e
+     - SIGNOFF FAIL on the ``nets_rerouted`` goal alone (124 against 126, a figure of the older spare plans); the
+       goal was set to this layout's plan
+   * - 54
+     - ``make r23-signoff SIGNOFF_OPTIONS=--release`` from an empty build folder
+     - 4f89d84
+     - SIGNOFF PASS, 31 checks, release true, nothing not run, in its one sign-off run; own checks and proofs
+       passed; 39 min. Layout byte for byte run 51's. The excerpt is in ``signoff/last_signoff_r23.txt``.
+
+Results
+~~~~~~~
+
+The last column names the run that made each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 34 10
+
+   * - Figure
+     - Limit or goal
+     - Release 2.3
+     - Run
+   * - logic power, ``power_mw - macro_power_mw``, TT, workload
+     - ≤ 16.146 mW
+     - 15.189 mW
+     - 54
+   * - total power, TT, workload
+     - ≤ 80.946 mW
+     - 78.201 mW
+     - 54
+   * - standard-cell leakage at SS (own)
+     - < 0.687 mW
+     - 0.457 mW, spares included
+     - 54
+   * - setup at SS, hold at FF, both modes
+     - ≥ 0
+     - setup +46.3 ps (func, SS), hold +8.2 ps (func and shift, FF)
+     - 54
+   * - clk_core insertion, skew with the macro clock pins, SS (own clock report)
+     - ≤ 350, ≤ 80 ps
+     - 325.4, 53.0 ps
+     - 54
+   * - clk_smp insertion and skew, SS (own clock report)
+     - ≤ 350 and 80 ps
+     - 186.2 and 39.3 ps
+     - 54
+   * - static IR drop, worst rail
+     - ≤ 2.5%
+     - 2.19%
+     - 54
+   * - spare groups, cells and tie nets
+     - a group within 20 um of every flop
+     - 62 groups, 992 spares, 124 tie nets, 17.9 um at most
+     - 54
+   * - cells added, removed, resized, moved against the layout before the spare stage (frozen)
+     - spares only
+     - 1,116 added (spares and tie cells), 0, 0, 0
+     - 54
+   * - equivalence of the final netlist with release 2.3's RTL
+     - proved, 0 open
+     - proved: sign-off's check, and the own chain from the RTL through both synthesis netlists and the placed
+       netlist to the final netlist, shift off, functional and shift
+     - 54
+   * - mutants killed, all and control; coverage
+     - bars of the limits
+     - 29 of 30 and 15 of 20 caught; 997 of 997 lines and 386 of 386 branches
+     - 54
+   * - DRC
+     - 0 judged markers
+     - 0, in sign-off's draw of 65 of 325 windows
+     - 54
+   * - checks under the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks, release true
+     - 54
+
+Closed
+~~~~~~
+
+* Runs of 40 misaligned marks 1 to 7 samples apart, at the nominal rate and 1% above it, leave STATUS.overflow
+  clear, and the stream from the last mark is bit-exact from frame 1 (``mark_runs``, ``mark_runs_fast``). The
+  same runs pass at TAPS 4 in the simulator (``make r23-taps4``). On release 2.2's RTL they fail.
+* A core reset swept in 0.5 ns steps across the capture of a chirp read's answer gives only the phase, a
+  refusal or 0 with the error bit clear (``chirp_reset_capture``), and the assertion
+  ``answer_still_until_taken`` fires on a copy whose answer the reset clears.
+* The FIFO's read pointer returns to 0 only while the write side is held; ``read_pointer_jump`` fires on a copy
+  with the old reset (``make r23-mend-check``, in CI).
+* The interface specification closes thirteen gaps and gives the filter's figures below TAPS 7, and the design
+  plan gives the filter's load below TAPS 7.
+
+Open
+~~~~
+
+* ``write_pointer_jump`` was never seen to fire, since the write pointer's old jump was already covered by the
+  clock ratio. The write side's half of the handshake has no test that needs it.
+* The mutant check leaves one mutant of all and five control mutants alive, the same counts as release 2.2.
+* Logic power rose from 14.416 to 15.189 mW and standard-cell leakage at SS from 0.322 to 0.457 mW against
+  release 2.2, within release 2.0's goals, and the SLVT share from 6.29% to 7.64%. This was not looked into.
+* DRC covered only sign-off's own draw of windows on this layout.
+* The TAPS 4 runs are outside sign-off's bench and compare beats in subband, frame and offset alone.
+* Releases 1.0 to 2.2, with the ECO and metal-change scripts, build and sign off at 9d32b43 (runs 42 to 46); at
+  later commits the constraints name the new FIFO synchronizers and the tree stage's settings differ.
+
 Every release at one commit
 ---------------------------
 

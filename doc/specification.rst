@@ -358,14 +358,14 @@ Resets and restart
 
 Each reset pin goes through a two-flop synchronizer in its domain, and all flops reset synchronously from its
 output because the ASAP7 scan flops have no asynchronous reset. The pin reaches the first flop before the clock
-tree does (by 39 ps or more at every corner of the run 14 layout, ``make reset-release``), so a pin that rises before a clock edge is
-always taken by that edge, and the domain is out of reset for the third edge. Each crossing sees the other side's
-reset through a synchronizer, and its logic on each side is held in reset while either side is. From release 2.3
-no reset changes a word or pointer while the other side may sample it. A sample FIFO side returns its Gray pointer
-to 0 only once the other side's hold has come back to it through a synchronizer, and the ring crossing's chirp
-answer has no reset. It is cleared when the next chirp access starts, after the ring side has taken it. The 80 ns minimum
-is eight clk_ring cycles, enough for the slowest synchronizer to see the pulse, for the two-stage reset
-synchronizers of every domain, and for the core's enable flops and two gated edges.
+tree does (by 39 ps or more at every corner of the run 14 layout, ``make reset-release``), so a pin that rises
+before a clock edge is always taken by that edge, and the domain is out of reset for the third edge. Each crossing
+sees the other side's reset through a synchronizer, and its logic on each side is held in reset while either side
+is. From release 2.3 no reset changes a word or pointer while the other side may sample it. A sample FIFO side
+returns its Gray pointer to 0 only once the other side's hold has come back to it through a synchronizer, and the
+ring crossing's chirp answer has no reset. It is cleared when the next chirp access starts, after the ring side
+has taken it. The 80 ns minimum is eight clk_ring cycles, enough for the slowest synchronizer to see the pulse,
+for the two-stage reset synchronizers of every domain, and for the core's enable flops and two gated edges.
 
 The scheduler holds the core data path in reset (dp_reset) for at least 8 cycles after the core reset, while
 the sample side is in reset, while CONTROL.enable or map_valid is low, and after a restart request from the

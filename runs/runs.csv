@@ -46,3 +46,10 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 45_spare_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make spare-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 9d32b43 (release 2.1); SIGNOFF PASS with 31 checks and release true in one sign-off run; own checks and proofs passed; layout of run 36; 122 min with 56 waiting; peak 21.9 GiB summed
 46_metal_signoff,2026-12-25,sign-off,47.0,0.0,8.8,0,0,7866,make metal-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 9d32b43 (release 2.2); SIGNOFF PASS with 31 checks and release true in one sign-off run; own checks and proofs passed; layout of run 38; 96 min with 21 waiting; peak 22.5 GiB summed
 47_drc_draws,2026-12-25,drc,,,,,0,,DRC seeds 4 7 13 14 15 19 21 30 46 50 on release 2.2's layout (run 46's); 0 judged markers; with the default draw and seeds 1 to 3 221 of 325 windows; the g33 window checked by seeds 14 and 19; 6 of the change's 33 windows never checked each mostly over a macro
+48_release_2_3_first,2026-12-26,sign-off,43.9,0.0,8.9,0,0,7818,release 2.3's first layout (make r23); Vt recovery stopped 0.2 ps under its margin until a round off the failing paths is undone whole; sign-off run FAIL on the record alone with 30 checks passing; output gate at 86.5% of the core width outside its region
+49_release_2_3_gate,2026-12-26,sign-off (record),45.8,0.0,8.8,0,,7828,regional gates kept inside their regions; figures recorded (78.075 mW); own clock report FAIL: 82.8 ps clk_core skew with the macros as a lockup latch ended 11 ps after every register
+50_r23_signoff_stopped,2026-12-26,layout,,,,,,,make r23-signoff at cd19590 stopped during its layout after run 49's clock report failed
+51_release_2_3_aim,2026-12-26,sign-off (record),46.3,0.0,8.2,0,,7875,macro clock aim 47 ps; skew with the macros 53.0 ps; own checks and proofs passed; figures recorded (78.201 mW); the released layout
+52_r23_signoff_models,2026-12-26,sign-off,,,,,,,make r23-signoff at 26994ae stopped after the rebuilt check failed on six timing models that were run 48's
+53_r23_signoff_goal,2026-12-26,sign-off,46.3,0.0,8.2,0,0,7875,make r23-signoff SIGNOFF_OPTIONS=--release at 35ddf5e; SIGNOFF FAIL on nets_rerouted alone (124 against 126 from the older spare plans) with 30 checks passing
+54_r23_signoff,2026-12-26,sign-off,46.3,0.0,8.2,0,0,7875,make r23-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 4f89d84 (release 2.3); SIGNOFF PASS with 31 checks and release true; own checks and proofs passed; layout of run 51; 39 min; peak 21.4 GiB summed

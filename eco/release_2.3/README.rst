@@ -1,5 +1,5 @@
 Release 2.3: restarts that keep reading the sample FIFO, and crossing words held through resets
-=============================================================================================
+===============================================================================================
 
 Release 2.3 has the function of release 2.2 and meets two rules of the interface specification in cases where
 release 2.2 did not:
