@@ -51,6 +51,10 @@ Runs
      - 4f89d84
      - SIGNOFF PASS, 31 checks, release true, nothing not run, in its one sign-off run; own checks and proofs
        passed; 39 min. Layout byte for byte run 51's. The excerpt is in ``signoff/last_signoff_r23.txt``.
+   * - 55
+     - DRC draws on run 54's layout, seeds 1 to 4
+     - 4f89d84
+     - 0 judged markers in every draw; with run 54's draw 167 of 325 windows covered
 
 Results
 ~~~~~~~
@@ -112,8 +116,8 @@ The last column names the run that made each figure.
      - 54
    * - DRC
      - 0 judged markers
-     - 0, in sign-off's draw of 65 of 325 windows
-     - 54
+     - 0 in 5 draws (run 54's and seeds 1 to 4), 167 of 325 windows
+     - 54, 55
    * - checks under the release bars
      - SIGNOFF PASS
      - SIGNOFF PASS, 31 checks, release true
@@ -141,7 +145,7 @@ Open
 * The mutant check leaves one mutant of all and five control mutants alive, the same counts as release 2.2.
 * Logic power rose from 14.416 to 15.189 mW and standard-cell leakage at SS from 0.322 to 0.457 mW against
   release 2.2, within release 2.0's goals, and the SLVT share from 6.29% to 7.64%. This was not looked into.
-* DRC covered only sign-off's own draw of windows on this layout.
+* DRC has covered 167 of the layout's 325 windows in five draws, each with 0 judged markers (runs 54 and 55).
 * The TAPS 4 runs are outside sign-off's bench and compare beats in subband, frame and offset alone.
 * Releases 1.0 to 2.2, with the ECO and metal-change scripts, build and sign off at 9d32b43 (runs 42 to 46); at
   later commits the constraints name the new FIFO synchronizers and the tree stage's settings differ.

@@ -144,11 +144,27 @@ DRC                                            0 judged markers, 65 of 325 windo
 tie nets routed by the spare stage              124 (goal 124)
 =============================================  ===================================
 
+DRC draws
+---------
+
+Run 55 drew DRC windows on run 54's layout with ``signoff run signoff/dedispersion_slice_r23.toml --only drc
+--seed N -j 7``, seeds 1 to 4, each with its own output folder. Every draw ran 65 windows in about 7 minutes and
+judged no marker. Between 58,319 and 58,858 markers a draw lie in the 13 or 14 rules that stock blocks break too,
+which sign-off does not judge. With run 54's draw, ``scripts/drc_windows.py`` counts 167 of the 325 windows
+covered::
+
+    draw run 54: 65 windows, 65 places, status pass, 0 judged markers
+    draw seed 1 to 4: 65 windows each, status pass, 0 judged markers
+    covered 167 of 325 windows
+    drc_windows: PASS
+
+Of the 158 windows never checked, 69 lie at least half over a macro (by the macros' LEF outlines in the DEF).
+
 Not run or not checked
 ----------------------
 
 * Metastability is argued, not simulated. The chirp test and the assertions are zero-delay RTL simulations.
-* DRC ran only on sign-off's own draw of windows. No extra seeds were drawn on release 2.3's layout.
+* DRC has reached 167 of the 325 windows in five draws (runs 54 and 55).
 * The layout's logic power (15.189 mW) and leakage (0.457 mW at SS) are above release 2.2's (14.416 and
   0.322 mW), though within release 2.0's goals. The Vt recovery ended with more SLVT cells (7.64% against 6.29%),
   and this was not looked into.

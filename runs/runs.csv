@@ -53,3 +53,4 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 52_r23_signoff_models,2026-12-26,sign-off,,,,,,,make r23-signoff at 26994ae stopped after the rebuilt check failed on six timing models that were run 48's
 53_r23_signoff_goal,2026-12-26,sign-off,46.3,0.0,8.2,0,0,7875,make r23-signoff SIGNOFF_OPTIONS=--release at 35ddf5e; SIGNOFF FAIL on nets_rerouted alone (124 against 126 from the older spare plans) with 30 checks passing
 54_r23_signoff,2026-12-26,sign-off,46.3,0.0,8.2,0,0,7875,make r23-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 4f89d84 (release 2.3); SIGNOFF PASS with 31 checks and release true; own checks and proofs passed; layout of run 51; 39 min; peak 21.4 GiB summed
+55_r23_drc_draws,2026-12-26,drc,,,,,0,,DRC seeds 1 to 4 on release 2.3's layout (run 54's); 0 judged markers; with the default draw 167 of 325 windows; 69 of the 158 never checked at least half over a macro
