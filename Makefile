@@ -14,8 +14,10 @@ LAYOUT_PICTURE ?= doc/layout.png
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
-FUNC_SDC := constraints/func.sdc
-SCAN_SDC := constraints/scan_shift.sdc
+# A release whose netlist names other crossing pins takes its own constraints folder
+SDC_DIR ?= constraints
+FUNC_SDC := $(SDC_DIR)/func.sdc
+SCAN_SDC := $(SDC_DIR)/scan_shift.sdc
 
 RESULTS_DIR := $(BUILD)
 REPORTS_DIR := $(BUILD)/reports

@@ -86,15 +86,12 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_ring_n] -to [get_
 set_false_path -hold -from [get_ports rst_ring_n] -to [get_pins u_reset_sync_ring/pin_meta*/D]
 
 # Sample FIFO crossing, clk_smp and clk_core
-# Gray pointers, the other side's reset and its hold reach each side only through two-flop synchronizers. A
-# pointer returns to 0 only while the other side is held, so it changes by one step at a time while it is
-# sampled. One core period keeps the bit skew of a pointer below one step of either side.
-set fifo_to_core [get_pins {u_fifo/*u_write_gray_sync*/meta*/D u_fifo/*u_smp_reset_sync*/meta*/D
-    u_fifo/*u_write_held_sync*/meta*/D}]
-set fifo_to_smp [get_pins {u_fifo/*u_read_gray_sync*/meta*/D u_fifo/*u_core_reset_sync*/meta*/D
-    u_fifo/*u_read_held_sync*/meta*/D}]
+# Gray pointers and the other side's reset reach each side only through two-flop synchronizers. One core
+# period keeps the bit skew of a pointer below one step of either side.
+set fifo_to_core [get_pins {u_fifo/*u_write_gray_sync*/meta*/D u_fifo/*u_smp_reset_sync*/meta*/D}]
+set fifo_to_smp [get_pins {u_fifo/*u_read_gray_sync*/meta*/D u_fifo/*u_core_reset_sync*/meta*/D}]
 set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk_smp] -to $fifo_to_core
-# The read pointer, the core reset and the read side's hold go back to clk_smp under the same bound.
+# The read pointer and the core reset go back to clk_smp under the same bound.
 set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk_core] -to $fifo_to_smp
 # Asynchronous clocks: the synchronizer first stage has no hold relation to the launching clock.
 set_false_path -hold -from [get_clocks clk_smp] -to $fifo_to_core
@@ -103,8 +100,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $fifo_to_smp
 
 # Ring crossing, clk_ring and clk_core
 # The request, acknowledge and reset flags pass two-flop synchronizers. The held word is still from the
-# request until the acknowledge returns, and the chirp answer from the acknowledge until the next request,
-# since no reset clears it. One core period bounds all of them well inside the handshake.
+# request until the acknowledge returns, and so is the chirp answer on the way back. One core period bounds all
+# of them well inside the handshake.
 set ring_to_core [get_pins {u_crossing/req_meta/meta*/D u_crossing/ring_reset_meta/meta*/D u_crossing/core_value*/D}]
 set core_to_ring [get_pins {u_crossing/ack_meta/meta*/D u_crossing/core_reset_meta/meta*/D u_crossing/ring_answer*/D}]
 set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk_ring] -to $ring_to_core

@@ -51,8 +51,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_ring_n}] -to [ge
 set functional_inputs [get_pins {u_crossing/req_meta/meta*/D u_crossing/ring_reset_meta/meta*/D u_crossing/core_value*/D
     u_crossing/ack_meta/meta*/D u_crossing/core_reset_meta/meta*/D u_crossing/ring_answer*/D
     u_fifo/*u_write_gray_sync*/meta*/D u_fifo/*u_smp_reset_sync*/meta*/D u_fifo/*u_read_gray_sync*/meta*/D
-    u_fifo/*u_core_reset_sync*/meta*/D u_fifo/*u_write_held_sync*/meta*/D u_fifo/*u_read_held_sync*/meta*/D
-    u_regmap/*_meta/meta*/D}]
+    u_fifo/*u_core_reset_sync*/meta*/D u_regmap/*_meta/meta*/D}]
 # In shift every flop takes SI, so the functional inputs of the crossings are never captured in this mode: the
 # scan flop's next state is SI whenever SE is 1, and scan_en is held at 1 by case analysis here. The three trees
 # reach them from clk_scan through different muxes and agree only to some tens of ps, so hold into these inputs

@@ -112,10 +112,13 @@ dict for {region prefix} $gates {
     set xs [lmap inst [dict get $gate_flops $region] { lindex [center $inst] 0 }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 
-    # A gate stays 2 um inside its region of the plan, also where the centre of its flops lies across the edge
-    lassign [dict get $region_bounds $region] low high
-    set x [expr {min(max($x, $core_x0 + $low * ($core_x1 - $core_x0) + 2.0),
-        $core_x0 + $high * ($core_x1 - $core_x0) - 2.0)}]
+    # Where a layout sets an inset, a gate stays that far inside its region of the plan, also where the centre of
+    # its flops lies across the edge
+    if {$regional_gate_inset ne ""} {
+        lassign [dict get $region_bounds $region] low high
+        set x [expr {min(max($x, $core_x0 + $low * ($core_x1 - $core_x0) + $regional_gate_inset),
+            $core_x0 + $high * ($core_x1 - $core_x0) - $regional_gate_inset)}]
+    }
     set y [expr {$region eq "subband" ? $spine_y + 2.0 : $middle_y}]
     lassign [clear_point $x $y] x y
     dict set gate_places $region [list $x $y]

@@ -14,7 +14,4 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_masters {u_clock_mux_core/u_mux AO22x2_ASAP7_75t_L u_gate_pfb/u_icg ICGx5p33DC_ASAP7_75t_L
     u_gate_subband/u_icg ICGx5p33DC_ASAP7_75t_L u_gate_transform/u_icg ICGx5p33DC_ASAP7_75t_L
     u_gate_output/u_icg ICGx5p33DC_ASAP7_75t_L}
-# The aim is read by the tree stage's estimates, which came out up to 22 ps short of the routed spread, and in
-# release 2.3's layout a lockup latch on the ungated tree ended 11 ps after every register, where 60 ps gave
-# 82.8 ps of routed skew. So the aim is 80 - 22 - 11 ps.
-set macro_clock_skew_aim 47.0
+set macro_clock_skew_aim 60.0

@@ -143,6 +143,8 @@ set clock_spine_offset 18.0
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_masters {}
 set macro_clock_skew_aim {}
+# Distance that keeps each regional gate inside its region of the plan; none leaves it above the centre of its flops
+set regional_gate_inset {}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_rounds 3
@@ -166,7 +168,9 @@ set route_time_limit 2400
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_SL}
 
-# Another layout of the same design sets its own values over these
+# Another layout of the same design sets its own values over these, from one file or several in order
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-    source $::env(LAYOUT_SETTINGS)
+    foreach layout_settings $::env(LAYOUT_SETTINGS) {
+        source $layout_settings
+    }
 }

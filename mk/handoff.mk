@@ -33,7 +33,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final.gds
 
 # Clock pins are the ports that a mode's constraints define clocks on. Every pin's use and direction is then
 # held to the port table of the interface.
-HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+HANDOFF_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/$(mode).sdc)
 INTERFACE_DOC := doc/interface.rst
 
 $(HANDOFF_LEF): $(BUILD)/final.odb $(PIN_ORDER_FILE) $(HANDOFF_MODE_SDCS) $(INTERFACE_DOC) flow/handoff_lef.tcl \
@@ -48,7 +48,7 @@ $(HANDOFF_SPEF) &: $(BUILD)/final.odb flow/handoff_parasitics.tcl $(HANDOFF_SCRI
 	$(call handoff_run,parasitics,flow/handoff_parasitics.tcl,,$(HANDOFF_SPEF))
 
 # Boundary constraints of each mode, from its sign-off SDC
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(BUILD)/final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(SDC_DIR)/%.sdc $(BUILD)/final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl \
 		$(HANDOFF_SCRIPTS)
 	$(call handoff_run,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_MODE=$* HANDOFF_SDC=$<,$@)
 

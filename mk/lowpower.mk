@@ -14,6 +14,9 @@ LOCAL_GATE_EXCEPT := u_pfb/even_re_sum u_pfb/even_im_sum u_pfb/odd_re_sum u_pfb/
 # Release 1.1's standard-cell leakage at SS (run 26), which release 2.0's must stay under
 RELEASE_1_1_LEAKAGE_MW := 0.6870
 
+# Layout settings over release 1.0's, read in order
+LOWPOWER_SETTINGS ?= flow/lowpower_settings.tcl
+
 # Setup slack at the slow corner that the Vt recovery leaves on every path
 VT_SWAP_MARGIN := 40
 
@@ -21,7 +24,7 @@ LOWPOWER_MAKE = LOCAL_GATE_MIN_BITS=$(LOCAL_GATE_MIN_BITS) LOCAL_GATE_EXCEPT="$(
 	VT_SWAP_MARGIN=$(VT_SWAP_MARGIN) $(LOWPOWER_EQUIV_ENV) $(MAKE) --no-print-directory BUILD=$(LOWPOWER_DIR) \
 	DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_SCRIPT=$(LOWPOWER_SYNTH_SCRIPT) SYNTH_SOURCES=$(LOWPOWER_SYNTH_SOURCES) \
 	SYNTH_SETTINGS=" gates $(LOCAL_GATE_MIN_BITS) $(LOCAL_GATE_EXCEPT)" ECO_SETTINGS=" vt $(VT_SWAP_MARGIN)" \
-	LAYOUT_SETTINGS=flow/lowpower_settings.tcl LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
+	LAYOUT_SETTINGS="$(LOWPOWER_SETTINGS)" LAYOUT_PICTURE=$(LOWPOWER_DIR)/layout.png
 
 .PHONY: lowpower lowpower-place lowpower-cts lowpower-route lowpower-handoff lowpower-abstract lowpower-picture \
 	lowpower-checks lowpower-gated-share-bad lowpower-vt-swap-check lowpower-scan-order lowpower-equiv \

@@ -4,9 +4,13 @@
 R23_SIGNOFF_CONFIG := signoff/$(DESIGN)_r23.toml
 R23_ABSTRACT_DIR = $(ABSTRACT_DIR)/release_2.3
 
-# Release 2.0's and 2.1's targets, pointed at this release's sources and folders. The synthesis without gates,
-# which the proofs go through, takes release 1.1's folder variable.
-R23_MAKE = $(MAKE) --no-print-directory LOWPOWER_DIR=$(R23_DIR)/lowpower SPARE_DIR=$(R23_DIR)/spare \
+R23_SDC_DIR := constraints/release_2.3
+R23_LOWPOWER_SETTINGS := flow/lowpower_settings.tcl flow/r23_settings.tcl
+
+# Release 2.0's and 2.1's targets, pointed at this release's sources, constraints, layout settings and folders.
+# The synthesis without gates, which the proofs go through, takes release 1.1's folder variable.
+R23_MAKE = $(MAKE) --no-print-directory SDC_DIR=$(R23_SDC_DIR) LOWPOWER_SETTINGS="$(R23_LOWPOWER_SETTINGS)" \
+	LOWPOWER_DIR=$(R23_DIR)/lowpower SPARE_DIR=$(R23_DIR)/spare \
 	ECO_DIR=$(R23_DIR)/ungated ECO_DESIGN_JSON=$(R23_DESIGN_JSON) SPARE_SIGNOFF_CONFIG=$(R23_SIGNOFF_CONFIG) \
 	SPARE_ABSTRACT_DIR=$(R23_ABSTRACT_DIR) SPARE_CHECK_DEF=$(R23_DIR)/spare/final.def \
 	SPARE_CHECK_ODB=$(R23_DIR)/spare/final.odb SPARE_CHECK_CHAINS=$(R23_DIR)/spare/scan_chains.txt \

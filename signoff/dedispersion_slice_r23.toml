@@ -15,11 +15,11 @@ gds = "build/r23/spare/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/release_2.3/func.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["constraints/release_2.3/scan_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
