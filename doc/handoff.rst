@@ -268,6 +268,12 @@ folders that it builds.
 
    * - Command
      - What it does
+   * - ``make signoff``
+     - every release from an empty build folder, by the steps of each release's own target below: the layouts
+       and views one after another (releases 1.0, 2.0, 2.3, 1.1, 2.1, 2.2), beside them the sign-off runs one at
+       a time in the same order (under the release bars for releases 2.1 to 2.3), and after the last layout each
+       release's own checks and proofs once its sign-off run has ended. ``make signoff`` starts a make of two
+       jobs for these two lines of work; each step is a make of its own without parallel jobs.
    * - ``make ci``
      - the test command that CI runs: the model tests and schedule proof, sign-off's lock, design, bench,
        coverage and mutant checks of release 1.0 (``rtl/``, ``tb/``) and of release 2.3 (``make
@@ -276,7 +282,7 @@ folders that it builds.
        assertions, and release 2.3 through global
        placement with its flow and floorplan checks, the shift hold proof, sign-off's early check and the
        placed netlist's equivalence with the patched RTL. Release 2.3's layout and sign-off are left to ``make
-       r23-signoff``.
+       r23-signoff`` and ``make signoff``.
    * - ``make r23-source``, ``r23-function-check``, ``r23-taps4``, ``r23-mend-check``
      - release 2.3's patched copy in ``build/r23/src``, its function checks, the runs of misaligned marks at
        TAPS 4, and the new tests on copies of the RTL with each mend taken back, each of which must fail
@@ -296,7 +302,7 @@ folders that it builds.
      - the hand-off views, and their LEF and timing models copied into ``abstract/``
    * - ``make equiv-final``, ``hold-trace``, ``instance-classes``, ``picture``
      - the final netlist's equivalence and chains, hold buffers, instances by class, ``doc/layout.png``
-   * - ``make signoff``
+   * - ``make base-signoff``
      - release 1.0 from a clean build: flow, views, ``signoff run``, own checks, equivalence, hold trace.
        ``make flow handoff`` alone gives the layout and the views.
    * - ``make eco``, ``eco-handoff``, ``eco-checks``, ``eco-equiv``
@@ -335,15 +341,16 @@ folders that it builds.
    * - ``python3 model/make_cases.py``
      - regenerates the test cases in ``tests/cases/`` from the reference model
 
-The whole sign-offs of releases 1.0 to 2.2 ran at commit 9d32b43 (runs 42 to 46), and that is the commit at
-which to run their targets. Release 2.3 builds with release 2.0's and 2.1's targets on folders of its own, but
-uses neither release 1.1's ECO nor release 2.2's metal change, whose scripts stay in the tree outside its build
-and CI.
+Every release's whole sign-off runs from the current commit: ``make signoff`` at a11e251 (run 57) signed off
+releases 1.0 to 2.3 in one pass. Release 2.3 builds with release 2.0's and 2.1's targets on folders of its own,
+with its own constraints and layout settings, but uses neither release 1.1's ECO nor release 2.2's metal change,
+which only releases 1.1 and 2.2 build.
 
 ``rtl/`` and ``tb/`` hold release 1.0, ``eco/`` the patches of release 1.1 (which releases 2.0 and 2.1 build too),
-``eco/sync_clear/`` those of release 2.2, ``eco/release_2.3/`` those of release 2.3,
-``flow/lowpower_settings.tcl`` release 2.0's own settings, ``doc/`` the design documents and ``runs/`` the record
-of layout runs.
+``eco/sync_clear/`` those of release 2.2, ``eco/release_2.3/`` those of release 2.3, ``constraints/`` the
+constraints of releases 1.0 to 2.2 and ``constraints/release_2.3/`` release 2.3's, ``flow/lowpower_settings.tcl``
+release 2.0's own layout settings and ``flow/r23_settings.tcl`` release 2.3's over them, ``doc/`` the design
+documents and ``runs/`` the record of layout runs.
 
 Whole sign-offs: time and memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +370,7 @@ single process; the sign-off run sets both.
      - Sign-off run
      - Without the wait
      - Peak memory, summed and largest
-   * - ``make signoff`` (release 1.0)
+   * - ``make signoff``, now ``make base-signoff`` (release 1.0)
      - 6 min
      - 41 min
      - 51 min
@@ -393,6 +400,11 @@ single process; the sign-off run sets both.
      - 24 min
      - 39 min
      - 21.4, 10.7 GiB
+
+``make signoff``, every release from an empty build folder at a11e251 (run 57), took 148 minutes: the six layouts
+and views 28 minutes, one after another, beside the first sign-off runs; the six sign-off runs 21 to 28 minutes
+each, one after another; each release's own checks and proofs beside the next sign-off run, and 4 minutes after
+the last. Its peak was 22.5 GiB summed and 9.0 GiB in the largest process.
 
 Two sign-off runs side by side would reach about 45 GiB at these summed peaks, close to the machine's 48 GiB;
 that was not tried. The builds of other releases ran beside one sign-off run without trouble.

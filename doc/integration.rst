@@ -536,7 +536,7 @@ Hand-off views
 
 ``make handoff`` writes the hand-off views into ``build/dedispersion_slice/handoff/`` from the final layout
 that ``make flow`` leaves in ``build/dedispersion_slice/``, and its output lists every file it wrote. To
-rebuild them, run ``make flow`` (or ``make signoff``, which also signs the layout off again) and then ``make
+rebuild them, run ``make flow`` (or ``make base-signoff``, which also signs the layout off again) and then ``make
 handoff``. The views are:
 
 * the abstract of the block in LEF, in ``abstract/``,

@@ -19,9 +19,11 @@ of patches in ``eco/release_2.3/`` on top of release 2.2's, applied by ``make r2
 
 Release 2.3 is a new layout, made by release 2.0's flow from synthesis on and given 62 groups of spares by
 release 2.1's spare stage, in ``build/r23`` (``make r23``). Release 2.2's clear of STATUS.sync_error is in its
-RTL, so it needs none of the metal change's scripts. Two flow settings changed for it: a Vt recovery round
-whose swaps are on none of the failing paths is undone whole, and each regional gate stays inside its region. The
-macro clock aim went from 60 to 47 ps. The sign-off configuration is ``signoff/dedispersion_slice_r23.toml``,
+RTL, so it needs none of the metal change's scripts. Its own constraints (``constraints/release_2.3/``) name the
+sample FIFO's two new hold synchronizers, and its own layout settings (``flow/r23_settings.tcl``, read after
+release 2.0's) set the macro clock aim to 47 ps, against release 2.0's 60, and keep each regional gate 2 um
+inside its region. The Vt recovery now undoes whole a round whose swaps are on none of the failing paths, which
+no older release's layout ever reached. The sign-off configuration is ``signoff/dedispersion_slice_r23.toml``,
 with release 2.0's power goals, 124 tie nets and a [frozen] table against the layout before the spare stage.
 The records are in ``runs/48_release_2_3.rst``.
 
@@ -147,13 +149,61 @@ Open
   release 2.2, within release 2.0's goals, and the SLVT share from 6.29% to 7.64%. This was not looked into.
 * DRC has covered 167 of the layout's 325 windows in five draws, each with 0 judged markers (runs 54 and 55).
 * The TAPS 4 runs are outside sign-off's bench and compare beats in subband, frame and offset alone.
-* Releases 1.0 to 2.2, with the ECO and metal-change scripts, build and sign off at 9d32b43 (runs 42 to 46); at
-  later commits the constraints name the new FIFO synchronizers and the tree stage's settings differ.
+
+Every release from one make signoff
+-----------------------------------
+
+``make signoff`` signs off every release from an empty build folder, the sign-off runs one at a time in the order
+below. At commit a11e251 it did so in one pass (run 57, 148 minutes): each release's sign-off run ended in
+SIGNOFF PASS with the figures of the release's earlier sign-off, and its own checks and proofs passed after it.
+The final layouts of releases 1.0 to 2.2 are byte for byte those of runs 42 to 46, and release 2.3's timing models
+and spare map equal the committed ones. The record is ``runs/56_every_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 16 16 18
+
+   * - Release
+     - Verdict
+     - Setup SS
+     - Hold
+     - Power TT
+   * - 1.0
+     - PASS, 30 checks
+     - +127.8 ps
+     - +9.7 ps
+     - 80.921 mW
+   * - 2.0
+     - PASS, 30 checks
+     - +47.0 ps
+     - +8.8 ps
+     - 77.429 mW
+   * - 2.3
+     - PASS, 31 checks, release true
+     - +46.3 ps
+     - +8.2 ps
+     - 78.201 mW
+   * - 1.1
+     - PASS, 31 checks
+     - +48.7 ps
+     - +9.1 ps
+     - 80.946 mW
+   * - 2.1
+     - PASS, 31 checks, release true
+     - +47.0 ps
+     - +8.8 ps
+     - 77.430 mW
+   * - 2.2
+     - PASS, 31 checks, release true
+     - +47.0 ps
+     - +8.8 ps
+     - 77.430 mW
 
 Every release at one commit
 ---------------------------
 
-At commit 9d32b43 each release's make target ran from an empty build folder, in a clean clone of its own, and
+At commit 9d32b43 each release's make target (for release 1.0 ``make signoff``, which then signed off release 1.0
+alone and is now ``make base-signoff``) ran from an empty build folder, in a clean clone of its own, and
 ended in SIGNOFF PASS in its one sign-off run, with its own checks and proofs run by the target after it (runs
 42 to 46). Each final layout is byte for byte the one that the release's earlier runs signed off. Power is the
 total over the workload at TT, setup the functional worst slack at SS, hold the worst of both modes and all

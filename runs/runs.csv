@@ -54,3 +54,5 @@ run,date,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 53_r23_signoff_goal,2026-12-26,sign-off,46.3,0.0,8.2,0,0,7875,make r23-signoff SIGNOFF_OPTIONS=--release at 35ddf5e; SIGNOFF FAIL on nets_rerouted alone (124 against 126 from the older spare plans) with 30 checks passing
 54_r23_signoff,2026-12-26,sign-off,46.3,0.0,8.2,0,0,7875,make r23-signoff SIGNOFF_OPTIONS=--release from an empty build folder at 4f89d84 (release 2.3); SIGNOFF PASS with 31 checks and release true; own checks and proofs passed; layout of run 51; 39 min; peak 21.4 GiB summed
 55_r23_drc_draws,2026-12-26,drc,,,,,0,,DRC seeds 1 to 4 on release 2.3's layout (run 54's); 0 judged markers; with the default draw 167 of 325 windows; 69 of the 158 never checked at least half over a macro
+56_make_signoff_stopped,2026-12-26,sign-off,,,,,,,make signoff at a11e251 in a clone where the lock check had no lock to compare; stopped after 5 min during release 1.0's sign-off run and started again as run 57
+57_make_signoff,2026-12-26,sign-off,,,,,0,,make signoff from an empty build folder at a11e251: releases 1.0 2.0 2.3 1.1 2.1 2.2 each SIGNOFF PASS in one sign-off run (30 30 31 31 31 31 checks; release true for 2.1 to 2.3) with own checks and proofs passed; setup +127.8 +47.0 +46.3 +48.7 +47.0 +47.0 ps; hold +9.7 +8.8 +8.2 +9.1 +8.8 +8.8 ps; final DEFs of 1.0 to 2.2 byte for byte runs 42 to 46's; 148 min; peak 22.5 GiB summed

@@ -12,7 +12,8 @@ release 2.2 did not:
 * Requests that meet (Chirp read and a core reset). The ring crossing's chirp answer has no reset, because the
   ring side may be taking it when the core reset comes. It is cleared when the next chirp access starts. Each
   side of the sample FIFO returns its Gray pointer to 0 only once the other side is held, so neither side samples
-  a pointer that jumps. The constraints' notes on the two crossings say the same.
+  a pointer that jumps. Release 2.3's constraints, ``constraints/release_2.3/``, name the two new hold
+  synchronizers among the crossing pins, and their notes on the two crossings say the same.
 
 The patches here go on top of release 2.2's in ``eco/sync_clear/``:
 
@@ -34,5 +35,5 @@ The patches here go on top of release 2.2's in ``eco/sync_clear/``:
 order, each with the first path component stripped. A patch that no longer applies stops the target.
 
 Release 2.3 is a new layout, made by release 2.0's flow from synthesis on and given spare cells by release 2.1's
-spare stage, in ``build/r23``. Release 2.2's metal change is part of its RTL, so the metal change's scripts are
-not used by it.
+spare stage, in ``build/r23``, with its own layout settings (``flow/r23_settings.tcl``) read after release 2.0's.
+Release 2.2's metal change is part of its RTL, so the metal change's scripts are not used by it.
